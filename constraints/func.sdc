@@ -1,0 +1,20 @@
+# BUDGETS
+set clock_period 941
+set west_input_max 518
+set east_output_max 423
+set north_input_max 470
+set north_output_max 423
+
+# SCAN ENABLE
+# The chip holds the scan enable low in operation, so the scan inputs of the
+# flops and the test enables of the clock gates are not timed in this mode.
+set_case_analysis 0 [get_ports n_scan_en]
+
+# CLOCK AND PORTS
+set constraint_dir [file dirname [info script]]
+source $constraint_dir/clocks.sdc
+source $constraint_dir/derates.sdc
+source $constraint_dir/environment.sdc
+source /opt/signoff/sdc.tcl
+source $constraint_dir/ports_west_east.sdc
+source $constraint_dir/ports_north.sdc
