@@ -1,0 +1,39 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/procs.tcl
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set_thread_count $thread_count
+
+read_db $results/5_route.odb
+read_corners $results/lib
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $rc_script
+
+# TIMING ON ROUTED WIRES
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/6_final.spef
+foreach corner {slow fast} { read_spef -corner $corner $results/6_final.spef }
+report_clock_tree $reports/6_clock_tree.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 > $reports/6_final_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/6_final_hold.txt
+report_worst_slack -max > $reports/6_final_slack.txt
+report_worst_slack -min >> $reports/6_final_slack.txt
+report_tns >> $reports/6_final_slack.txt
+report_design_area
+report_utilization $reports/6_final_area.txt
+
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog $results/6_final.v
+write_verilog -include_pwr_gnd $results/6_final_power.v
+
+# GDS INPUTS
+set inputs [open $results/6_gds_inputs.txt w]
+puts $inputs "layers $klayout_tech"
+foreach lef [concat [list $tech_lef] $cell_lefs [list $sram_lef]] { puts $inputs "lef $lef" }
+foreach gds $gds_files { puts $inputs "gds $gds" }
+puts $inputs "empty $gds_allow_empty"
+close $inputs
