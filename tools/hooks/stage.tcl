@@ -1,0 +1,2 @@
+check_run [split $::env(LAYOUT_CHECKS) ,]
+source $::env(LAYOUT_SCRIPT)

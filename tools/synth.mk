@@ -1,0 +1,44 @@
+# SYNTHESIS
+SYNTH_NETLIST := build/mdp_slice/1_synth.v
+SYNTH_DIR := build/syn
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+
+# Run-time copies of the slow libraries, unpacked, for every threshold flavour.
+SYNTH_KIT_LIBRARY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_KIT_LIBRARIES := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(SYNTH_KIT_LIBRARY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SYNTH_LIBRARIES := $(patsubst %.gz,%,$(addprefix $(SYNTH_DIR)/lib/,$(notdir $(SYNTH_KIT_LIBRARIES))))
+
+$(SYNTH_DIR)/lib/%.lib: $(SYNTH_KIT_LIBRARY_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part
+	mv $@.part $@
+
+$(SYNTH_DIR)/lib/%.lib: $(SYNTH_KIT_LIBRARY_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The stamp is rewritten only when the contents of the inputs change, so a
+# new date alone does not start synthesis again.
+$(SYNTH_STAMP): synth-inputs-hash
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP) | $(SYNTH_LIBRARIES)
+	@test -n "$(SYNTH_LIBRARIES)" || { echo "no slow libraries in $(SYNTH_KIT_LIBRARY_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	rm -f $@
+	@start=$$(date +%s); \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	cat $(SYNTH_DIR)/reports/summary.txt; \
+	echo "synthesis took $$(( $$(date +%s) - start )) s"
+
+synth: $(SYNTH_NETLIST)
+
+# EQUIVALENCE
+# make equiv proves the synthesized netlist, make equiv NETLIST=FILE any later one.
+equiv: $(if $(NETLIST),,$(SYNTH_NETLIST)) | $(SYNTH_LIBRARIES)
+	tclsh tools/equiv/equiv.tcl $(or $(NETLIST),$(SYNTH_NETLIST))
+
+.PHONY: synth equiv synth-inputs-hash

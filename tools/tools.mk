@@ -1,0 +1,4 @@
+# Tool-specific make rules, one fragment for each step.
+include tools/synth.mk
+include tools/layout.mk
+-include tools/sim.mk
