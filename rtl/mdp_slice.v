@@ -208,6 +208,10 @@ mdp_element_select u_element_select (
 wire [511:0] sram_read;
 wire [511:0] sram_write;
 
+// A return that the reset discards must leave the held extract data alone.
+wire [3:0] extract_load = extract_return & {4{~rst}};
+wire       config_load = return_valid & ~rst;
+
 generate
     for (j = 0; j < 4; j = j + 1) begin : column
         wire [127:0] sram_data;
@@ -250,8 +254,8 @@ generate
             .last_write_load          (last_write_load),
             .sram_data                (sram_data),
             .result                   (result),
-            .extract_select           (extract_return),
-            .config_valid             (return_valid),
+            .extract_select           (extract_load),
+            .config_valid             (config_load),
             .config_data              (j == 0 ? {16'd0, return_data} : 32'd0),
             .extract_data             (n_ext_data[32*j +: 32])
         );
