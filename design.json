@@ -1,0 +1,74 @@
+{
+ "top": "mdp_slice",
+ "files": [
+  "rtl/mdp_bank_acc.v",
+  "rtl/mdp_bank_ctrl.v",
+  "rtl/mdp_clock_gate.v",
+  "rtl/mdp_column.v",
+  "rtl/mdp_config.v",
+  "rtl/mdp_element_select.v",
+  "rtl/mdp_issue.v",
+  "rtl/mdp_lane.v",
+  "rtl/mdp_port_regs.v",
+  "rtl/mdp_read_xbar.v",
+  "rtl/mdp_slice.v",
+  "rtl/mdp_sram.v",
+  "rtl/mdp_write_xbar.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  }
+ ],
+ "reset": {
+  "port": "n_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "mdp_slice_tb",
+  "files": [
+   "model/mdp_model_pkg.sv",
+   "tb/mdp_slice_test_pkg.sv",
+   "tb/mdp_slice_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 2,
+  "plusargs": [
+   "+test=workload",
+   "+test=pairing",
+   "+test=forwarding",
+   "+test=rows",
+   "+test=config",
+   "+test=gates",
+   "+test=reset",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/mdp_model_pkg.sv",
+ "macros": [
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/settings.tcl",
+  "sdc": [
+   "constraints/flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_groups_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
