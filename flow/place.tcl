@@ -33,6 +33,11 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, after stitching so that the
+# scan outputs have theirs too. The clock port is left to the tree builder.
+buffer_ports
+
 # CHECKS
 check_macros
 check_supply_pins
