@@ -1,7 +1,9 @@
 # SYNTHESIS
 SYNTH_NETLIST := build/mdp_slice/1_synth.v
 SYNTH_DIR := build/syn
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl
+# The views and abutment constraints serve the hand-off checks only.
+FLOW_SDC_FILES = $(filter-out constraints/views.sdc constraints/abutment.sdc,$(sort $(wildcard constraints/*.sdc)))
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC_FILES) tools/synth.tcl
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 # Run-time copies of the slow libraries, unpacked, for every threshold flavour.
