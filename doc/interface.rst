@@ -116,9 +116,10 @@ Operands travel beside their command. For a dot command, the unit controller
 drives ``n_op_valid`` high and the operands on ``n_op_data`` in the cycle in
 which slice k's ``w_cmd_valid`` presents that command, so both are captured at
 the same edge E0. Slice k therefore receives its operands k cycles after slice
-0 does. The slice keeps the last operands captured with ``n_op_valid`` high; a
-dot command presented without ``n_op_valid`` uses those. ``n_op_valid`` is
-ignored in cycles without a command.
+0 does. The slice keeps the operands of the last accepted command that came
+with ``n_op_valid`` high, and a DOT presented without ``n_op_valid`` uses
+those. ``n_op_valid`` in a cycle without an accepted command is ignored. The
+kept operands are unknown after power-up and are not cleared by a reset.
 
 For lane j (0 to 3) of the slice's 128-bit column:
 
@@ -299,7 +300,8 @@ Pipeline and latencies
      - E6
 
 ``n_ext_valid`` is high for exactly one cycle per return. ``n_ext_data`` keeps
-its last returned value while ``n_ext_valid`` is low. No two returns ever meet,
+its last returned value while ``n_ext_valid`` is low, and is unknown until the
+first return after power-up. No two returns ever meet,
 because EXTRACT and CONFIG never pair and so issue at distinct edges.
 
 Requests on one row
@@ -327,7 +329,8 @@ Configuration
 A CONFIG acts on this slice when broadcast is 1 or target instance equals the
 slice's own index; otherwise it only takes an entry and returns a credit. A
 write takes effect at its issue edge, so every command behind it in the stream
-sees the new value and every command ahead of it the old one. A read returns
+sees the new value and every command ahead of it the old one. A read addressed
+to this slice returns
 ``{112'b0, value}`` on ``n_ext_data`` at E6, with value zero-extended to 16
 bits.
 
@@ -398,8 +401,7 @@ Reset
 follows an edge at which ``n_rst_n`` was sampled low. At the first edge of such
 a cycle, every command in the queue and the pipeline is discarded, and the
 configuration registers, the stall counter, ``n_credit`` and ``n_ext_valid``
-return to their reset values. They stay there until the first command accepted
-after the reset issues.
+return to their reset values.
 
 * A command captured at an edge at which ``n_rst_n`` is low is dropped and
   returns no credit. The controller must hold ``w_cmd_valid`` low during reset.

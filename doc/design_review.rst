@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed once before design work, by reading and arithmetic
+only, against the requirements. Each finding below was shown with a failing
+case, and the plan was fixed before the RTL was written. The last column names
+the testbench run (``+test=...``) or the layout run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With every command issued the cycle after capture, two groups were
+       never visible together, so no pair formed and a 6-entry queue of
+       4,224 flops was never written.
+     - high
+     - Each command waits one cycle in a pending stage and pairs with the
+       command in the west register. The queue is those two entries, and the
+       4 credits are proved safe from the issue rule (interface, Credits).
+     - ``pairing`` run (pairs, conflicts, credit pulses of 2, stall counter);
+       the occupancy assertion in every run
+   * - R2
+     - A four-vector group at v = 1 and a two-vector group at v = 1 in the
+       next cycle accumulate row 33 in different lane groups, so a 2:1 loop
+       mux that sees only its own lane group gives a wrong sum.
+     - high
+     - Lanes compute dot sums only. The write crossbar carries them to one
+       accumulator per bank and lane, so the loop stays a local 2:1.
+     - ``forward`` run (distances 1 to 6, alternating group sizes on one
+       row); placed loop timing at SS
+   * - R3
+     - With lane groups placed by source slot, at least 768 crossbar and
+       forwarding wires cross the middle cut, 79% of the M4 tracks.
+     - high
+     - Columns by 32-bit lane index, low SRAM halves under columns 0 and 1
+       and high halves under 2 and 3, so the write crossbar stays inside a
+       column.
+     - global route of the placed design with no overflow, congestion map
+       in the placement run record
+   * - R4
+     - Counting slice 3's credits gives a 7-cycle loop against 6 credits,
+       and operands sent to all slices in one cycle pair slice 3's command n
+       with beat n + 3.
+     - medium
+     - Operands are skewed by instance, credits are counted at slice 0 (a
+       4-cycle loop) and returns are deskewed by the controller.
+     - ``workload`` run, whose controller counts credits with the stated
+       latency and must reach 990 groups per 1,000 cycles
+   * - R5
+     - Base 12 with offset 4 wrote rows 16 and 48; rotation within a
+       quarter gives rows 0 and 32.
+     - medium
+     - Row = 16q + (v mod 16), q = i for four-vector groups and
+       2i + base[4] for two-vector groups.
+     - ``rows`` run and the model's known-answer cases
+   * - R6
+     - A read and a write of one word at one SRAM edge return old data, and
+       no register held the written value; an extract one command after a
+       dot into its row read the row before the sum existed.
+     - medium
+     - A last-write register per bank, a source and an edge for each
+       distance from 1 to 3, and the extract taken after the loop at E6.
+     - ``forward`` run (dot and extract at distances 1 to 6)
+   * - R7
+     - A reset and a clock gate on the fill register put logic between port
+       and flop; a gated valid repeats a beat, and during reset the valid
+       leaves reset unknown.
+     - high
+     - Command, index and fill stages are plain flops with no reset and no
+       gate; the queue drops commands in reset; the reset lasts 8 cycles.
+     - ``reset`` run (reset alone, in mid-traffic with fills, a command in
+       the first cycle after reset); the four-state reset simulation; the
+       port structure check
+   * - R8
+     - A register enabled only through its clock gate reloads every cycle
+       once an override forces the gate open.
+     - medium
+     - Gated registers that hold state have a D-path load enable; valids,
+       pointers and counters are on the ungated clock.
+     - ``overrides`` run (random traffic with every override on)
+   * - R9
+     - With the scan enable held at 1, no clock passes the clock gates in
+       the timer, so hold on scan hops between gated groups is neither
+       repaired nor seen.
+     - medium
+     - The flow's constraints leave ``n_scan_en`` free; only the sign-off
+       modes hold it.
+     - sign-off hold in mode ``shift`` at the fast corner; the scan shift
+       simulation through every chain
+   * - R10
+     - M6 straps over the SRAM row leave about 266 usable tracks for 289
+       fill wires; without M6 there, four 0.12 um M5 straps per SRAM drop
+       about 4.1%.
+     - medium
+     - The fill band spans the SRAM row and the M4 and M6 tracks beside it,
+       with the strap gaps counted in the specification; M5 straps over the
+       SRAMs are at least 0.5 um wide.
+     - global route with no overflow in the fill band; sign-off IR drop
+   * - R11
+     - The plan's registers need about 12,000 flops, not 10,000, and a
+       180 x 90 um outline starts near 61%.
+     - low
+     - The estimate is 8,000 to 12,000 flops and about 190 x 95 um, and
+       trial synthesis sets the outline.
+     - the first synthesis' cell and flop counts and the floorplan's
+       measured utilization (specification, Floorplan)

@@ -1,0 +1,356 @@
+MDP slice specification
+=======================
+
+The MDP slice (``mdp_slice``) is one column of the INT8 multi-vector
+dot-product engine in the server processor's matrix unit. Each of the 16 core
+clusters has one matrix unit, shared by four cores, with a 512-bit streaming
+vector length. A unit is four slices abutted west to east, and each slice owns
+a 128-bit column of every accumulator row. The slice is hardened once, on
+ASAP7 at 1.0625 GHz (941 ps), and placed 64 times in the chip.
+
+A slice takes a command stream from the west and operand slices from the
+north, multiplies and accumulates into its share of the accumulator array, and
+returns extracted rows and queue credits to the north. The command stream and
+the cluster's L2 fill-return bus pass through each slice with exactly one
+register stage. The ports, encodings and cycle behaviour are specified in
+``doc/interface.rst``; this note covers the design behind them.
+
+Function
+--------
+
+Each core has 64 rows of 128 bits in the slice, four INT32 accumulators per
+row, one for each 32-bit lane j. A DOT names a core, a group of two or four
+source vectors, the multiplier form (whole vector, or one 32-bit element
+broadcast within the slice's 128-bit segment), the signedness of sources and
+multiplier, a base and a 3-bit offset. Lane j of source i adds the four INT8
+products of its bytes with the multiplier's bytes into accumulator j of its
+row, with 32-bit wrapping arithmetic. Rows rotate within their quarter of the
+core's rows, and the quarter is the bank, so a four-vector group writes one
+row in each of the four banks.
+
+ZERO clears a group's rows, because the array has no reset. EXTRACT returns one
+row on the north. CONFIG packets, addressed by instance or broadcast, write the
+context enables and clock-gate overrides and read or clear the conflict-stall
+counter.
+
+Throughput is one four-vector group per cycle: 64 multiplies and 16
+accumulations. Two two-vector groups on disjoint banks issue together.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - port registers
+     - ``mdp_port_regs``
+     - west command, index and fill stages, east index stage, reset register
+   * - command queue and issue
+     - ``mdp_issue``
+     - pending stage, pairing, rows and banks, credits, conflict-stall counter
+   * - configuration decoder
+     - ``mdp_config``
+     - instance match, context enables, clock-gate overrides, counter access
+   * - lane column
+     - ``mdp_column``
+     - everything of one 32-bit lane j, from the north pins to the banks
+   * - operand registers and element select
+     - ``mdp_column``, ``mdp_element_select``
+     - north operand register, pending operands, lane operand registers,
+       indexed element broadcast
+   * - dot-product lanes
+     - ``mdp_lane``
+     - lane (i, j): four 9x9 products of source i's lane j and the
+       multiplier, reduced to a 20-bit dot sum over two stages
+   * - write crossbar
+     - ``mdp_write_xbar``
+     - dot sum of lane (i, j) to lane j's accumulator in the bank of source
+       i's row
+   * - bank accumulators
+     - ``mdp_bank_acc``, ``mdp_bank_ctrl``
+     - addend with forwarding, the 32-bit loop, result and last-write
+       registers; address tags and SRAM control per bank
+   * - read crossbar
+     - ``mdp_read_xbar``
+     - bank rows and configuration reads to the extract register
+   * - bank interface
+     - ``mdp_sram``
+     - eight wrappers of the kit's ``fakeregfile_64x64``
+   * - clock gates
+     - ``mdp_clock_gate``
+     - the wrapper of the kit's integrated clock gate
+
+The lane column is the unit of the floorplan. Column j holds lane j of the four
+sources and the multiplier from the north pins down to lane j's accumulators
+in all four banks, so only the indexed multiplier element and the issue
+controls cross the width.
+
+Pipeline
+--------
+
+Edges are counted from the edge that captures a command at the west register
+(E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work
+   * - E0
+     - west
+     - command, index and fill captured; operands captured in the north
+       operand register
+   * - E1
+     - pending
+     - the command waits as the pairing candidate; operands move to the
+       pending operand register
+   * - E2
+     - issue
+     - pairing, rows and banks, element select into the lane operand
+       registers, credit
+   * - E3
+     - multiply
+     - partial products and first compression
+   * - E4
+     - reduce
+     - dot sums; the SRAM captures the read address
+   * - E5
+     - crossbar
+     - dot sums at the bank accumulators; addend from the SRAM with
+       forwarding
+   * - E6
+     - accumulate
+     - distance-one choice, 32-bit add, result register; extract register
+   * - E7
+     - write
+     - the SRAM captures the write
+
+A group is written at E7, or at E6 when it is the second of a pair. An extract
+returns at E6. The 7-cycle bound from capture to write holds for every group,
+since a group that conflicts with the one ahead of it simply issues at its own
+E2.
+
+Forwarding
+~~~~~~~~~~
+
+A group issued at edge t reads its SRAM word at t + 2 and writes it at t + 5.
+An older group on the same bank and word, issued d cycles earlier, writes at
+t - d + 5, which the read sees only when d is 4 or more. Distances 1 to 3 are
+served inside the bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - source
+     - enters at
+   * - 1
+     - result register, the only choice inside the loop
+     - E6
+   * - 2
+     - result register
+     - addend at E5
+   * - 3
+     - last-write register, loaded with the write that the SRAM takes at the
+       read's own edge
+     - addend at E5
+
+The accumulation loop is the result register, a 2:1 mux between the result
+register and the addend register, the 32-bit add of the sign-extended dot sum,
+and back to the result register. The mux select is registered a cycle ahead,
+from the compare of the E4 address with the E5 address. The loop is the
+block's timing risk; it stays inside one column and one bank.
+
+Memories
+--------
+
+The eight SRAMs are the kit's ``fakeregfile_64x64``: 64 words of 64 bits, one
+read and one write port, a bit write mask, 8.36 x 28 um, signal pins on the
+left edge on M4. A bank is two of them: the low SRAM holds lanes 0 and 1 of
+each row and the high SRAM lanes 2 and 3. The word address is
+``{core, row mod 16}``. Both ports run on ``clk``, and every write writes a
+whole row (mask all ones).
+
+The kit ships only a typical Liberty view of the SRAM, so every corner times it
+with a 10% derate, and every figure that rests on it is an estimate. The kit's
+simulation model has other port names, so ``sim/fakeregfile_64x64.v`` is our
+own model with the LEF's pin names, in which a read and a write of one word at
+the same edge return the old data.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk``. The ``func`` mode runs it at 941 ps and the
+``shift`` mode at 4.0 ns. Clock gates sit on the north operand register, the
+pending operand register, the lane stages, the crossbar and addend registers,
+the bank result and last-write registers, and the extract register. Each is
+the kit's ``ICGx1_ASAP7_75t_R`` behind ``mdp_clock_gate``, with its test
+enable on ``n_scan_en``. The fill, command and index stages are never gated.
+Valids, tags, counters and configuration run on the ungated clock. A gated
+register that holds state across cycles also has a load enable in its D path,
+so that an override, which forces its gate open, never changes function.
+
+The reset ``n_rst_n`` is registered at the north port and goes to the control
+registers only. Datapath registers and SRAMs have no reset. It must last at
+least 8 cycles, so that the instance index (two stages per slice) and the
+pass-through valids (one stage per slice) settle across all four slices.
+
+Every flop becomes a scan flop (ASAP7 ``SDFH``, whose output is inverted)
+after the floorplan. Sixteen chains enter on ``w_scan_in`` and leave on
+``e_scan_out``, stitched west to east by location and balanced within one flop.
+The scan ports stand in the RTL, with ``e_scan_out`` tied low until stitching.
+The flow's constraints leave ``n_scan_en`` free, so that repair sees the shift
+paths and the enable tree; the sign-off modes hold it at 0 in ``func`` and 1 in
+``shift``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - period
+     - 941 ps (``func``), 4.0 ns (``shift``)
+   * - uncertainty
+     - 28 ps setup, 10 ps hold
+   * - derate
+     - 5% early and late on cells and nets, 10% on the SRAMs
+   * - west inputs
+     - 518 ps, from the mean clock arrival at the registers
+   * - east outputs
+     - 423 ps
+   * - north inputs, outputs
+     - 470 ps, 423 ps
+   * - shift mode ports
+     - west in 55%, east out 45%, north in 50%, north out 45% of 4.0 ns
+   * - clock insertion, skew
+     - at most 350 ps and 80 ps at SS
+   * - SLVT
+     - at most 32% of cells
+
+The west and east budgets add up to one period: an east output of 423 ps
+leaves 941 - 423 = 518 ps to the neighbour's west input, which is exactly its
+input delay. Inside one slice, a west input has 941 - 518 = 423 ps to its flop
+and an east output 941 - 423 = 518 ps from its flop, less uncertainty. Because
+every west and east port meets a flop directly, both paths are a port buffer
+and a wire.
+
+The accumulation loop, a flop, a 2:1 mux and a 32-bit add inside one column,
+was estimated at about 550 ps at SS with derate and uncertainty. The multiplier
+gets two stages (E3 and E4), because a single-cycle 8x8 multiply on this kit
+fails near 800 ps with stock settings.
+
+Size
+----
+
+Trial synthesis at sixteen lanes, the largest lane count of the plan, gives
+30,351 cells and 6,835 flops, with 116 clock gates, against the plan's
+estimate of about 50,000 cells and 8,000 to 12,000 flops. The difference is in
+the estimate, not in the function: every register of the pipeline is there,
+and the lane count cannot rise above sixteen. We keep sixteen lanes, which the
+throughput of one four-vector group a cycle needs, and size the outline from
+the synthesized netlist. Eight lanes would halve the throughput and save
+nothing that the floorplan needs.
+
+Floorplan
+---------
+
+The outline is sized from the netlist with every flop counted at its scan
+size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells, flops at scan size
+     - 5,114
+   * - taps (estimate)
+     - 104
+   * - eight SRAMs
+     - 1,873
+   * - core at 53% utilization
+     - 13,310
+
+With the north edge twice the height, including the 1 um keep-outs on the
+west and east, this gives a core of 162.162 x 82.080 um (304 rows of 3,003
+sites) and a die of 164.214 x 82.080 um. The outline is written into the
+floorplan settings at RTL freeze.
+
+Data flows from north to south in four columns, one for each 32-bit lane j,
+west to east. Column j holds lane j's 160 operand pins and 32 extract pins on
+the north edge, the operand registers under them, the four dot-product lanes
+(i, j) and, in the SRAM row, lane j's accumulators of all four banks. The
+queue, issue and configuration logic sits in a strip at the west, next to the
+command pins.
+
+The eight SRAMs stand upright along the south edge in four pairs. The low
+halves (lanes 0 and 1) sit under columns 0 and 1 and the high halves under
+columns 2 and 3. In each pair one SRAM is mirrored, so that both face a
+17.28 um channel that holds the accumulators of their banks. The write
+crossbar therefore stays inside a column, and only the indexed multiplier
+element (64 bits) and the issue controls cross the width.
+
+The fill bus crosses the full width in a band along the south, 29.08 um high,
+on M6 over the SRAMs and on M4 and M6 beside them. Its register column sits in
+a 12.96 um gap between the two middle SRAM pairs. The band holds 455 M6
+tracks, of which 5 power straps cover 30; after a 10% global-route reserve
+382 remain for the 289 fill wires, 93 to spare.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - pins
+   * - north
+     - M5, M3
+     - ``clk`` in the middle; lane j's operand and extract bits over column j;
+       reset, scan enable, operand valid, extract valid and credits at the
+       west end
+   * - west, east
+     - M4, M6
+     - identical offsets on both edges; fill bus from y = 1 to 27 um; command,
+       index and scan from y = 40 to 60 um
+   * - south
+     -
+     - none
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - M1, M2
+     - cell rails
+     - 0.018, one row
+   * - M5
+     - straps over the logic
+     - 0.12, 10.8
+   * - M5
+     - straps over the SRAMs, to their M4 supply pins
+     - 0.504, 2.88
+   * - M6
+     - straps
+     - 0.288, 10.8
+   * - M7
+     - straps and block supply pins
+     - 0.544, 21.6
+
+M8 and M9 belong to the chip's grid and carry nothing of the slice. The M6 to
+M7 vias are spaced at a 0.34 um cut pitch, as the kit's deck needs. Static IR
+drop is at most 3% per rail, fed from the M7 pins, with 1.5 mW counted per
+SRAM.
