@@ -60,11 +60,9 @@ mdp_clock_gate u_reduce_gate (
     .gated_clk (reduce_clk)
 );
 
-wire [19:0] low_sum = low_term[19:0] + low_term[39:20] + low_term[59:40] + low_term[79:60];
-wire [19:0] high_sum = high_term[19:0] + high_term[39:20] + high_term[59:40] + high_term[79:60];
-
+// All eight terms stand in one sum, so that synthesis builds one compressor tree and a single carry-propagate add.
 always @(posedge reduce_clk) begin
-    dot <= low_sum + high_sum;
+    dot <= low_term[19:0] + low_term[39:20] + low_term[59:40] + low_term[79:60] + high_term[19:0] + high_term[39:20] + high_term[59:40] + high_term[79:60];
 end
 
 endmodule
