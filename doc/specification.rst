@@ -279,9 +279,10 @@ size:
      - 13,310
 
 With the north edge twice the height, including the 1 um keep-outs on the
-west and east, this gives a core of 162.162 x 82.080 um (304 rows of 3,003
-sites) and a die of 164.214 x 82.080 um. The outline is written into the
-floorplan settings at RTL freeze.
+west and east, this gives a die of 164.214 x 82.080 um. Two rows (0.54 um)
+under the north pins hold no cells, so that the M5 straps reach the top rails
+clear of the pins; the core is 162.162 x 81.540 um (302 rows of 3,003 sites).
+The outline was frozen with the RTL and stands in the floorplan settings.
 
 Data flows from north to south in four columns, one for each 32-bit lane j,
 west to east. Column j holds lane j's 160 operand pins and 32 extract pins on
@@ -300,8 +301,8 @@ element (64 bits) and the issue controls cross the width.
 The fill bus crosses the full width in a band along the south, 29.08 um high,
 on M6 over the SRAMs and on M4 and M6 beside them. Its register column sits in
 a 12.96 um gap between the two middle SRAM pairs. The band holds 455 M6
-tracks, of which 5 power straps cover 30; after a 10% global-route reserve
-382 remain for the 289 fill wires, 93 to spare.
+tracks, of which 10 power straps cover 60; after a 10% global-route reserve
+355 remain for the 289 fill wires, 66 to spare.
 
 Pins
 ----
@@ -339,18 +340,28 @@ Power grid
      - 0.018, one row
    * - M5
      - straps over the logic
-     - 0.12, 10.8
+     - 0.12, 5.4
    * - M5
      - straps over the SRAMs, to their M4 supply pins
      - 0.504, 2.88
    * - M6
      - straps
-     - 0.288, 10.8
+     - 0.288, 5.4
    * - M7
-     - straps and block supply pins
-     - 0.544, 21.6
+     - straps and block supply pins, alternating nets
+     - 0.544, 10.8
 
-M8 and M9 belong to the chip's grid and carry nothing of the slice. The M6 to
-M7 vias are spaced at a 0.34 um cut pitch, as the kit's deck needs. Static IR
+Pitches count both nets, so each net has an M7 strap every 21.6 um. The
+densities come from the drop budget. At the typical corner the block draws
+about 87 mW, of which the eight SRAMs take 59 mW (their Liberty power plus
+1.5 mW each), so the SRAM row carries about four times the current density of
+the logic. With the kit's sheet resistances (M5 0.463, M6 0.38, M7
+0.401 ohm/sq) and via resistances (8.2 to 17.2 ohm a cut), a grid with half
+these densities dropped 12 mV on average and 61 mV in the SRAM row; the dense
+M6 to M7 via arrays (28 cuts a crossing at a 0.078 um cut pitch) and the
+shorter M6 runs bring the worst drop to about 9 mV.
+
+M8 and M9 belong to the chip's grid and carry nothing of the slice. Static IR
 drop is at most 3% per rail, fed from the M7 pins, with 1.5 mW counted per
-SRAM.
+SRAM. The drop of the chip's grid down to these pins adds to the slice's own,
+so the chip's budget for its M8 and M9 grid must leave the slice its 3%.

@@ -50,23 +50,24 @@ foreach inst [$block getInsts] {
 
 set tap [$db findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
-# The core leaves the keep-outs out of the die: with die width w = a h,
-# (a h - 2 k) h is the core area, solved for h.
-proc outline_height {area aspect keepout} {
-  return [expr {($keepout + sqrt($keepout * $keepout + $aspect * $area)) / $aspect}]
+# The core leaves the keep-outs and the north margin out of the die: with
+# die width w = a h, (a h - 2 k) (h - m) is the core area, solved for h.
+proc outline_height {area aspect keepout margin} {
+  set b [expr {$aspect * $margin + 2 * $keepout}]
+  return [expr {($b + sqrt($b * $b - 4 * $aspect * (2 * $keepout * $margin - $area))) / (2 * $aspect)}]
 }
 set logic_area [expr {$cell_area + $sram_area}]
-set height [outline_height [expr {$logic_area / $core_utilization}] $core_aspect $edge_keepout]
-set rows [expr {int(ceil($height * $dbu / $row_height / 2.0)) * 2}]
+set height [outline_height [expr {$logic_area / $core_utilization}] $core_aspect $edge_keepout $north_margin]
+set rows [expr {int(ceil(($height - $north_margin) * $dbu / $row_height / 2.0)) * 2}]
 # Every row piece gets an end cap at both ends, and SRAMs cut the rows beside them.
 set sram_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] isBlock}] 1]]
 set sram_rows [expr {int(ceil(([[$db findMaster $sram_master] getHeight] + $sram_halo * $dbu) / $row_height))}]
 set tap_count [expr {$rows * (2 + int(ceil($core_aspect * $height / (2.0 * $tap_distance)))) + 2 * $sram_count * $sram_rows}]
 set core_area [expr {($logic_area + $tap_count * $tap_area) / $core_utilization}]
-set height [outline_height $core_area $core_aspect $edge_keepout]
-set rows [expr {int(round($height * $dbu / $row_height / 2.0)) * 2}]
+set height [outline_height $core_area $core_aspect $edge_keepout $north_margin]
+set rows [expr {int(round(($height - $north_margin) * $dbu / $row_height / 2.0)) * 2}]
 set derived_height [expr {$rows * $row_height / double($dbu)}]
-set sites [expr {int(round(($core_aspect * $derived_height - 2 * $edge_keepout) * $dbu / $site_width))}]
+set sites [expr {int(round(($core_aspect * ($derived_height + $north_margin) - 2 * $edge_keepout) * $dbu / $site_width))}]
 set derived_width [expr {$sites * $site_width / double($dbu)}]
 if {$core_width eq ""} {
   set core_width $derived_width
@@ -75,16 +76,17 @@ if {$core_width eq ""} {
 # Rows start on the site grid, so the core sits a whole number of sites in.
 set core_inset [expr {ceil($edge_keepout * $dbu / $site_width) * $site_width / double($dbu)}]
 set die_width [expr {$core_width + 2 * $core_inset}]
+set die_height [expr {$core_height + $north_margin}]
 set outline [open $reports/2_outline.txt w]
 puts $outline [format "cells %d (%d flops at scan size) %.1f um2" [llength [$block getInsts]] $flop_count $cell_area]
 puts $outline [format "srams %.1f um2" $sram_area]
 puts $outline [format "taps estimated %d, %.1f um2" $tap_count [expr {$tap_count * $tap_area}]]
 puts $outline [format "derived core %.3f x %.3f um (%d rows, %d sites) at %.0f%%" \
   $derived_width $derived_height $rows $sites [expr {100 * $core_utilization}]]
-puts $outline [format "used core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $core_height]
+puts $outline [format "used core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 close $outline
 
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $core_height] \
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset 0 [expr {$core_inset + $core_width}] $core_height]
 
 # TRACKS
@@ -180,8 +182,8 @@ foreach edge {west east} {
 check_pins_placed
 
 # KEEP-OUTS
-create_blockage -region [list 0 0 $core_inset $core_height]
-create_blockage -region [list [expr {$die_width - $core_inset}] 0 $die_width $core_height]
+create_blockage -region [list 0 0 $core_inset $die_height]
+create_blockage -region [list [expr {$die_width - $core_inset}] 0 $die_width $die_height]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

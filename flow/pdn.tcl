@@ -10,7 +10,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins -extend_to_bo
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins -extend_to_boundary
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+# As supply pins, the M7 straps run past the core to the north edge.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -37,13 +37,16 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* ICGx*DC*}
 set thread_count 4
 
 # FLOORPLAN
-# The core is derived from the netlist until the outline is frozen; then
-# core_width and core_height hold the frozen figures in microns.
+# The outline is frozen with the RTL: the core below was derived from the
+# netlist at 53%, and the floorplan still reports what it would derive now.
 set core_utilization 0.53
 set core_aspect 2.0
-set core_width {}
-set core_height {}
+set core_width 162.162
+set core_height 81.540
 set edge_keepout 1.0
+# Two rows stay free under the north pins, so that the M5 straps reach the
+# top rails clear of the pins.
+set north_margin 0.54
 set column_count 4
 
 # SRAMS
@@ -100,18 +103,19 @@ set pin_length 0.4
 
 # POWER GRID
 set rail_width 0.018
+# M5 straps at 5.4 um keep the rails short where they end at the SRAM halos.
 set m5_width 0.12
-set m5_pitch 10.8
-set m5_offset 2.7
+set m5_pitch 5.4
+set m5_offset 1.35
 set m6_width 0.288
-set m6_pitch 10.8
-set m6_offset 5.4
+set m6_pitch 5.4
+set m6_offset 2.7
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m7_offset 5.4
 set sram_m5_width 0.504
 set sram_m5_pitch 2.88
-set m6_m7_cut_pitch {0.34 0.08}
+set m6_m7_cut_pitch {0.078 0.078}
 set supply_pin_layers {M1 M2 M7}
 
 # TAPS AND SCAN
