@@ -1,22 +1,70 @@
 set block [ord::get_db_block]
 
-# CHAIN MEMBERS
-# Flops are cut into equal stripes from south to north, one a chain, and
-# each stripe is stitched from west to east.
+# CHAIN ENDS
+# A scan port must meet an ungated flop, as every west and east port does, so
+# each chain starts on one of the westmost ungated flops and ends on one of
+# the eastmost. An end flop that also drives an output port would give the
+# timing model two outputs of one signal, so those are not taken as ends.
+proc ungated {inst clock_net} {
+  return [expr {[[$inst findITerm CLK] getNet] eq $clock_net}]
+}
+
+proc drives_port {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set level 0} {$level < [llength $nets] && $level < 16} {incr level} {
+    set net [lindex $nets $level]
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} continue
+      if {![regexp {^(INV|BUF)} [[$load getMaster] getName]]} continue
+      foreach out [$load getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  return 0
+}
+
+set clock_net [[$block findBTerm $clock_port] getNet]
 set flops {}
+set free_flops {}
 foreach inst [$block getInsts] {
   if {![regexp $scan_flop_regex [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
+  if {[ungated $inst $clock_net]} { lappend free_flops [list $inst $x $y] }
 }
+set free_flops [lsort -integer -index 1 $free_flops]
+if {[llength $free_flops] < 2 * $scan_chain_count} { error "only [llength $free_flops] ungated flops for $scan_chain_count chains" }
+set heads [lrange $free_flops 0 [expr {$scan_chain_count - 1}]]
+set tails {}
+foreach entry [lreverse [lrange $free_flops $scan_chain_count end]] {
+  if {[llength $tails] == $scan_chain_count} break
+  if {![drives_port [lindex $entry 0]]} { lappend tails $entry }
+}
+if {[llength $tails] < $scan_chain_count} { error "only [llength $tails] ungated flops free of output ports for the chain ends" }
+set heads [lmap entry [lsort -integer -index 2 $heads] {lindex $entry 0}]
+set tails [lmap entry [lsort -integer -index 2 $tails] {lindex $entry 0}]
+set ends [concat $heads $tails]
+
+# CHAIN MEMBERS
+# The other flops are cut into equal stripes from south to north, one a
+# chain, and each stripe is stitched from west to east between its ends.
+set flops [lmap entry $flops {
+  if {[lindex $entry 0] in $ends} continue
+  set entry
+}]
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
-set total [llength $flops]
+set total [expr {[llength $flops] + [llength $ends]}]
 set chains {}
 set start 0
+set inner [llength $flops]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set length [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count)}]
+  set length [expr {$inner / $scan_chain_count + ($chain < $inner % $scan_chain_count)}]
   set stripe [lrange $flops $start [expr {$start + $length - 1}]]
-  lappend chains [lmap entry [lsort -integer -index 1 $stripe] {lindex $entry 0}]
+  set members [lmap entry [lsort -integer -index 1 $stripe] {lindex $entry 0}]
+  lappend chains [concat [list [lindex $heads $chain]] $members [list [lindex $tails $chain]]]
   incr start $length
 }
 
