@@ -1,0 +1,101 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS (setup) and FF
+(hold) in ps, from the flow's own timer unless the stage says sign-off.
+Overflow counts global-route gcell edges over the derated capacity. Area is
+standard-cell area in um2 (SRAMs, taps and fill excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - 4dda944
+     - synthesis
+     - -19.9
+     - -72.1
+     -
+     -
+     -
+     - 4,616
+     - ``r01_trial_synthesis.rst``
+   * - r02
+     - 40591a1
+     - placement
+     - -34.2
+     - -222
+     -
+     - 3
+     -
+     - 5,240
+     - ``r02_first_placement.rst``
+   * - r03
+     - f5ba9a3
+     - GDS
+     - +15.3
+     - 0
+     - +2.4
+     - 2
+     - 0
+     - 5,536
+     - ``r03_first_route.rst``
+   * - r04
+     - f5ba9a3
+     - sign-off (logic, timing, layout, decks)
+     - +20.7
+     - 0
+     - +5.9
+     -
+     - 0
+     - 5,536
+     - ``r04_first_signoff.rst``
+   * - r05
+     - 9d0e290
+     - GDS, port buffers
+     - +23.4
+     - 0
+     - +8.2
+     - 1
+     - 0
+     -
+     - ``r04_first_signoff.rst``
+   * - r06
+     - ac610c6
+     - placement in CI, clean checkout
+     - -61.4
+     - -894
+     -
+     - 0
+     -
+     -
+     - ``r06_reduce_stage.rst``
+   * - r07
+     - 5dc1a3d
+     - sign-off power and IR drop
+     - +22.5
+     - 0
+     - +5.1
+     - 5
+     - 0
+     - 5,583
+     - ``r07_power_grid.rst``
+   * - r08
+     - ff39d9e
+     - GDS; placement -12.5 ps, TNS -20.5 ps
+     - +22.5
+     - 0
+     - +5.1
+     - 5
+     - 0
+     - 5,583
+     - ``r08_freeze.rst``
