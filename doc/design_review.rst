@@ -32,7 +32,7 @@ the testbench run (``+test=...``) or the layout run that covers the finding.
      - high
      - Lanes compute dot sums only. The write crossbar carries them to one
        accumulator per bank and lane, so the loop stays a local 2:1.
-     - ``forward`` run (distances 1 to 6, alternating group sizes on one
+     - ``forwarding`` run (distances 1 to 6, alternating group sizes on one
        row); placed loop timing at SS
    * - R3
      - With lane groups placed by source slot, at least 768 crossbar and
@@ -66,7 +66,7 @@ the testbench run (``+test=...``) or the layout run that covers the finding.
      - medium
      - A last-write register per bank, a source and an edge for each
        distance from 1 to 3, and the extract taken after the loop at E6.
-     - ``forward`` run (dot and extract at distances 1 to 6)
+     - ``forwarding`` run (dot and extract at distances 1 to 6)
    * - R7
      - A reset and a clock gate on the fill register put logic between port
        and flop; a gated valid repeats a beat, and during reset the valid
@@ -83,7 +83,7 @@ the testbench run (``+test=...``) or the layout run that covers the finding.
      - medium
      - Gated registers that hold state have a D-path load enable; valids,
        pointers and counters are on the ungated clock.
-     - ``overrides`` run (random traffic with every override on)
+     - ``gates`` run (random traffic with every override on)
    * - R9
      - With the scan enable held at 1, no clock passes the clock gates in
        the timer, so hold on scan hops between gated groups is neither
