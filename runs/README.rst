@@ -99,3 +99,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,583
      - ``r08_freeze.rst``
+   * - r09
+     - ff39d9e
+     - sign-off, every group, both modes; SIGNOFF PASS with the record
+     - +32.8
+     - 0
+     - +7.6
+     -
+     - 0
+     - 5,582
+     - ``r09_signoff.rst``
