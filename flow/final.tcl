@@ -5,7 +5,7 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $thread_count
 
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 read_corners $results/lib
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -156,3 +156,14 @@ foreach vt $vt_tags {
 set gds_files [lmap vt $vt_tags {string cat $platform/gds/asap7sc7p5t_28_ ${vt}_220121a.gds}]
 # The kit's SRAM has no layout; its cell stays empty in the GDS.
 set gds_allow_empty {^fakeregfile_}
+
+# ECO
+# A repair round on the routed layout opens below these slacks (ps). Hold
+# aims above zero because flat timing of abutted slices reads hold inside a
+# block a few ps worse than the block alone, and route-stage repair, which
+# works on estimated wires, left only about 5 ps.
+set eco_setup_target 0
+set eco_hold_target 12
+foreach name {eco_setup_target eco_hold_target} {
+  if {[info exists ::env([string toupper $name])]} { set $name $::env([string toupper $name]) }
+}
