@@ -11,7 +11,8 @@ PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flo
 PICTURE_INPUTS = $(LAYOUT_DIR)/3_place.def flow/settings.tcl flow/picture.tcl
 CTS_INPUTS = $(LAYOUT_DIR)/3_place.odb $(LAYOUT_COMMON) flow/cts.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_COMMON) flow/route.tcl
-FINAL_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) flow/final.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/5_route.odb $(LAYOUT_COMMON) flow/eco.tcl
+FINAL_INPUTS = $(LAYOUT_DIR)/5_eco.odb $(LAYOUT_COMMON) flow/final.tcl
 GDS_INPUTS = $(LAYOUT_DIR)/6_final.def flow/gds.py
 
 # The router runs every stage through a hook that names the checks at its
@@ -36,6 +37,7 @@ $(eval $(call layout_stamp,3_place,$(PLACE_INPUTS)))
 $(eval $(call layout_stamp,3_place_picture,$(PICTURE_INPUTS)))
 $(eval $(call layout_stamp,4_cts,$(CTS_INPUTS)))
 $(eval $(call layout_stamp,5_route,$(ROUTE_INPUTS)))
+$(eval $(call layout_stamp,5_eco,$(ECO_INPUTS)))
 $(eval $(call layout_stamp,6_final,$(FINAL_INPUTS)))
 $(eval $(call layout_stamp,6_final_gds,$(GDS_INPUTS)))
 
@@ -71,6 +73,10 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_STAMP_DIR)/5_route.sha256
 	$(call layout_stage,5_route,flow/route.tcl,placement$(,)power_grid$(,)routed)
 	@cat $(LAYOUT_DIR)/reports/5_overflow.txt
 
+$(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_STAMP_DIR)/5_eco.sha256
+	$(call layout_stage,5_eco,flow/eco.tcl,placement$(,)power_grid$(,)routed)
+	@cat $(LAYOUT_DIR)/reports/5_eco.txt
+
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_STAMP_DIR)/6_final.sha256
 	$(call layout_stage,6_final,flow/final.tcl,placement$(,)power_grid$(,)routed)
 	@cat $(LAYOUT_DIR)/reports/6_final_slack.txt
@@ -99,8 +105,9 @@ floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_eco.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 layout-picture: $(LAYOUT_DIR)/3_place.png
 
-.PHONY: floorplan place cts route final gds layout-picture check-floorplan layout-inputs-hash
+.PHONY: floorplan place cts route eco final gds layout-picture check-floorplan layout-inputs-hash
