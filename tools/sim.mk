@@ -32,6 +32,7 @@ endef
 .PHONY: bench bench-poppy model-test xcheck
 
 $(SIM_DIR)/verilator/mdp_slice_tb: $(SIM_BENCH) $(SIM_RTL)
+	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module mdp_slice_tb -Mdir $(SIM_DIR)/verilator -o mdp_slice_tb $^
 
 bench: $(SIM_DIR)/verilator/mdp_slice_tb
@@ -41,6 +42,7 @@ bench-poppy:
 	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top mdp_slice_tb --seed 1 $(SIM_BENCH) $(SIM_RTL),poppy-logs)
 
 $(SIM_DIR)/model/mdp_model_test: model/mdp_model_pkg.sv model/mdp_model_test.sv
+	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module mdp_model_test -Mdir $(SIM_DIR)/model -o mdp_model_test $^
 
 model-test: $(SIM_DIR)/model/mdp_model_test
