@@ -109,3 +109,23 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,582
      - ``r09_signoff.rst``
+   * - r10
+     - 24c499d
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS, record held
+     - +32.8
+     - 0
+     - +7.6
+     -
+     - 0
+     - 5,582
+     - ``r10_clean_checkout.rst``
+   * - r11
+     - ab6ab02
+     - sign-off after the ECO stage; SIGNOFF PASS
+     - +32.8
+     - 0
+     - +11.3
+     - 5
+     - 0
+     - 5,630
+     - ``r11_eco.rst``
