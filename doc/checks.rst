@@ -5,7 +5,7 @@ The sign-off command judges most of the block. The checks below cover the
 targets that it does not measure, and run in ``make project-checks`` (all of
 them) and ``make ci`` (the floorplan check). Each exits non-zero on a miss and
 on anything it cannot read, and each was seen to fail on a damaged input
-before it was trusted. The figures are those of run r08.
+before it was trusted. The figures are those of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +27,13 @@ before it was trusted. The figures are those of run r08.
    * - ``check-clock``
      - insertion delay at most 350 ps and skew at most 80 ps at SS over
        every register clock pin and both clock pins of each SRAM
-     - 134.2 to 211.8 ps, skew 77.6 ps
+     - 134.2 to 211.9 ps, skew 77.7 ps
      - a SPEF with one leaf clock net's resistance 200 times higher
        (745 ps, 610 ps of skew), and one with a gated clock net removed
        (unannotated net)
    * - ``check-vt``
      - SLVT at most 32% of standard cells (fill, decap and taps left out)
-     - 7.9%
+     - 7.6%
      - a netlist with every RVT logic cell renamed to SLVT (79.6%)
    * - ``check-ports``
      - every west and east port meets only a flop through port buffers, on
@@ -57,7 +57,7 @@ before it was trusted. The figures are those of run r08.
    * - ``check-abutment``
      - two slices abutted east to west, timed with the models alone at
        every corner, with slews and loads inside the models' limits
-     - setup 353.7 ps, hold 95.5 ps at worst
+     - setup 353.7 ps, hold 104.6 ps at worst
      - a model with 700 ps added to one setup arc, one with a hold arc
        removed, and one with a tightened slew limit
    * - ``xcheck``

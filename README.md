@@ -14,58 +14,64 @@ with one register stage.
 
 ## Targets and results
 
-Figures from commit `ff39d9e`: sign-off run r09 (the sign-off command on the
-routed layout) and the project's own checks on the same layout (run r08).
-Runs are listed in [runs/README.rst](runs/README.rst).
+Figures from commit `ab6ab02`: sign-off run r11 (the sign-off command on the
+routed layout, SIGNOFF PASS) and the project's own checks on the same layout.
+Runs are listed in [runs/README.rst](runs/README.rst); r10 rebuilt the
+previous layout from a clean checkout and passed sign-off against the
+committed record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 | +32.8 ps | r09 |
-| hold, `func`, FF, 10 ps uncertainty | >= 0 | +7.6 ps | r09 |
-| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,549 ps, +7.6 ps | r09 |
-| throughput, four-vector groups per 1,000 cycles | >= 990 | 1000 | r09 (bench) |
-| clock insertion delay at SS, SRAM pins included | <= 350 ps | 134 to 212 ps | r08 |
-| clock skew at SS, SRAM pins included | <= 80 ps | 77.6 ps | r08 |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.17%, VSS 1.30% | r07, r09 |
-| SLVT share of cells | <= 32% | 7.9% | r08 |
-| outline, north edge to height | 2:1 | 164.214 x 82.080 um (2.001) | r08 |
-| utilization at the floorplan (routed) | 53% | 53.1% (57.0%) | r08, r09 |
-| pins: west and east at identical offsets, nothing south | | 372 pairs identical, 0 south | r08 |
-| signal routing layers | M1 to M7 | M2 to M7 | r09 |
-| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 0.9 ps worst | r08 |
-| two abutted slices, east to west, models only, every corner | >= 0 | setup +354 ps, hold +96 ps | r08 |
-| DRC, LVS, routing, antenna | clean | 0 violations | r09 |
-| size | about 50,000 cells | 30,192 cells, 6,835 flops, 16 lanes | r09 |
-| power at TT, bench workload | | 87.4 mW (SRAMs 58.9 mW) | r09 |
+| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 | +32.8 ps | r11 |
+| hold, `func`, FF, 10 ps uncertainty | >= 0 | +11.3 ps | r11 |
+| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,548 ps, +11.3 ps | r11 |
+| throughput, four-vector groups per 1,000 cycles | >= 990 | 1000 | r11 (bench) |
+| clock insertion delay at SS, SRAM pins included | <= 350 ps | 134 to 212 ps | r11 (own check) |
+| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 77.7 ps | r11 (own check) |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.18%, VSS 1.30% | r11 |
+| SLVT share of cells | <= 32% | 7.6% | r11 (own check) |
+| outline, north edge to height | 2:1 | 164.214 x 82.080 um (2.001) | r11 (own check) |
+| utilization at the floorplan (routed) | 53% | 53.1% (57.4%) | r11 |
+| pins: west and east at identical offsets, nothing south | | 372 pairs identical, 0 south | r11 (own check) |
+| signal routing layers | M1 to M7 | M2 to M7 | r11 |
+| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 0.9 ps worst | r11 (own check) |
+| two abutted slices, east to west, models only, every corner | >= 0 | setup +354 ps, hold +105 ps | r11 (own check) |
+| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | r11 |
+| size | about 50,000 cells | 30,192 cells, 6,835 flops, 16 lanes | r11 |
+| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | r11 |
 
 Every figure that depends on the SRAMs rests on the kit's typical-only SRAM
 model with a 10% derate, and is an estimate.
 
 ## Status
 
-RTL and outline are frozen at commit `6a9bfa3` (core 162.162 x 81.540 um,
-die 164.214 x 82.080 um); later RTL changes need a reason from a report, a
-review or a failing test.
+**Signed off:** the sign-off command gave SIGNOFF PASS on the routed layout
+of commit `ab6ab02` (run r11), and the project's own checks pass on the same
+layout. RTL and outline are frozen at commit `6a9bfa3` (core 162.162 x
+81.540 um, die 164.214 x 82.080 um); later RTL changes need a reason from a
+report, a review or a failing test.
 
 Closed:
 
-- Full-size RTL, reference model and testbench; nine bench runs pass, with
-  100% line and branch coverage and 29 of 30 and 17 of 20 mutants caught.
-- Floorplan, power grid, scan (sixteen chains), clock tree, routing and GDS
-  from `make gds`.
-- The sign-off command passes every check on the routed layout in both modes
-  at every corner (run r09), apart from `record`, which needs the committed
-  record of a `--record` run.
-- The project's own checks (`make project-checks`) all pass.
+- Full-size RTL, reference model and testbench: nine bench runs pass, with
+  100% line and branch coverage; 29 of 30 mutants and 17 of 20 control
+  mutants are caught.
+- Floorplan, power grid, scan (sixteen chains), clock tree, routing, ECO and
+  GDS from `make gds`; hand-off views from `make handoff`.
+- Every sign-off check in both modes at SS, TT and FF, and every project
+  check (`make project-checks`, listed in [doc/checks.rst](doc/checks.rst)).
 
-Open:
+Open, and weaknesses that the checks pass with little margin:
 
-- The block is not signed off until one run gives SIGNOFF PASS; see
-  `signoff/pending`.
-- The SRAM's timing and power views are typical only, so every figure that
-  rests on them is an estimate.
-- Clock skew at SS is 77.6 ps against 80 ps, counted with the derates; the
-  margin is small.
+- The SRAM's timing and power views are typical only; every figure through
+  the SRAMs is an estimate with a 10% derate.
+- Clock skew counted with the derates is 77.7 ps against 80 ps.
+- Global route leaves 5 gcell edges in the fill band one track over the
+  router's derated capacity; detailed routing is clean.
+- DRC runs on 36 of the die's 153 windows, as the sign-off command samples
+  them; LVS traces metal to pins, since the kit has no LVS deck.
+- The design holds 30,192 cells against the planned 50,000: the lane count
+  is already sixteen, the top of its range, and is not a parameter.
 
 ## Build and test
 
@@ -80,7 +86,7 @@ scan targets. It takes about ten minutes on four cores.
 
 | target | what it does |
 |---|---|
-| `make gds` | synthesis, floorplan, placement, clock tree, routing, GDS (about 3 minutes) |
+| `make gds` | synthesis, floorplan, placement, clock tree, routing, ECO, GDS (about 3 minutes) |
 | `make signoff` | the whole sign-off from a clean checkout: layout, the sign-off command, the project's own checks, hand-off views |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table in `build/handoff/` |
 | `make bench` | the nine bench runs in Verilator |
