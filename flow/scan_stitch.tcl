@@ -11,7 +11,7 @@ proc ungated {inst clock_net} {
 
 proc drives_port {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
-  for {set level 0} {$level < [llength $nets] && $level < 16} {incr level} {
+  for {set level 0} {$level < [llength $nets]} {incr level} {
     set net [lindex $nets $level]
     if {[llength [$net getBTerms]] > 0} { return 1 }
     foreach iterm [$net getITerms] {
