@@ -129,3 +129,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r11_eco.rst``
+   * - r12
+     - 0416633
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS, record held, every project check passes
+     - +32.8
+     - 0
+     - +11.3
+     - 5
+     - 0
+     - 5,630
+     - ``r12_final_clean_checkout.rst``

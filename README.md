@@ -46,8 +46,9 @@ model with a 10% derate, and is an estimate.
 ## Status
 
 **Signed off:** the sign-off command gave SIGNOFF PASS on the routed layout
-of commit `ab6ab02` (run r11), and the project's own checks pass on the same
-layout. RTL and outline are frozen at commit `6a9bfa3` (core 162.162 x
+of commit `ab6ab02` (run r11), and `make signoff` from a clean checkout of
+commit `0416633` rebuilt the same layout, passed the sign-off command against
+the committed record and passed every project check (run r12). RTL and outline are frozen at commit `6a9bfa3` (core 162.162 x
 81.540 um, die 164.214 x 82.080 um); later RTL changes need a reason from a
 report, a review or a failing test.
 
