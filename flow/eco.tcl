@@ -5,26 +5,12 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $thread_count
 
-read_db $results/5_route.odb
-read_corners $results/lib
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $rc_script
+read_routed $results/5_route.odb
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Each corner reads the extracted parasitics back, since extraction alone
-# annotates only the first corner.
-proc routed_slacks {spef} {
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
-  foreach corner {slow fast} { read_spef -corner $corner $spef }
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
-
 # ROUTED TIMING
-lassign [routed_slacks $results/5_eco.spef] setup hold
+lassign [read_extracted $results/5_eco.spef] setup hold
 set report [open $reports/5_eco.txt w]
 puts $report [format "routed: setup %.2f ps, hold %.2f ps; targets setup %.1f ps, hold %.1f ps" $setup $hold $eco_setup_target $eco_hold_target]
 
@@ -63,7 +49,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  lassign [routed_slacks $results/5_eco.spef] setup hold
+  lassign [read_extracted $results/5_eco.spef] setup hold
   puts $report [format "repaired: setup %.2f ps, hold %.2f ps, %d cells added, %d nets routed again" $setup $hold $added [dict size $touched]]
 } else {
   puts $report "no round: the routed layout meets the targets"

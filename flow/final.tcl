@@ -5,17 +5,10 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $thread_count
 
-read_db $results/5_eco.odb
-read_corners $results/lib
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $rc_script
+read_routed $results/5_eco.odb
 
 # TIMING ON ROUTED WIRES
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $results/6_final.spef
-foreach corner {slow fast} { read_spef -corner $corner $results/6_final.spef }
+read_extracted $results/6_final.spef
 report_clock_tree $reports/6_clock_tree.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 > $reports/6_final_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/6_final_hold.txt

@@ -419,3 +419,23 @@ proc read_corners {folder} {
   close $channel
   read_liberty -corner fast $copy
 }
+
+# A routed stage starts from the database with both corners, the constraints
+# read after the tree and propagated clocks.
+proc read_routed {odb} {
+  read_db $odb
+  read_corners [file dirname $odb]/lib
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  source $::rc_script
+}
+
+# Extraction annotates the first corner only, so each corner reads the
+# parasitics back. Returns the worst setup and hold slack in ps.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}

@@ -5,12 +5,7 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count $thread_count
 
-read_db $results/4_cts.odb
-read_corners $results/lib
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-source $rc_script
+read_routed $results/4_cts.odb
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 
