@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan was reviewed once before design work, by reading and arithmetic
-only, against the requirements. Each finding below was shown with a failing
-case, and the plan was fixed before the RTL was written. The last column names
-the testbench run (``+test=...``) or the layout run that covers the finding.
+The plan was reviewed by reading and arithmetic against the requirements,
+once before design work (R1 to R11) and once more after the layout was signed
+off (R12 to R14). Each finding below was shown with a failing case. The first
+review's fixes went into the plan before the RTL was written; the second
+review's went into the specification, the reference model and the testbench,
+and the RTL needed none. The last column names the testbench run
+(``+test=...``) or the layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +25,8 @@ the testbench run (``+test=...``) or the layout run that covers the finding.
      - high
      - Each command waits one cycle in a pending stage and pairs with the
        command in the west register. The queue is those two entries, and the
-       4 credits are proved safe from the issue rule (interface, Credits).
+       issue rule keeps it from overflowing whatever the credits (interface,
+       Credits).
      - ``pairing`` run (pairs, conflicts, credit pulses of 2, stall counter);
        the occupancy assertion in every run
    * - R2
@@ -48,8 +52,8 @@ the testbench run (``+test=...``) or the layout run that covers the finding.
        and operands sent to all slices in one cycle pair slice 3's command n
        with beat n + 3.
      - medium
-     - Operands are skewed by instance, credits are counted at slice 0 (a
-       4-cycle loop) and returns are deskewed by the controller.
+     - Operands are skewed by instance, credits are counted at slice 0 and
+       returns are deskewed by the controller.
      - ``workload`` run, whose controller counts credits with the stated
        latency and must reach 990 groups per 1,000 cycles
    * - R5
@@ -110,3 +114,35 @@ the testbench run (``+test=...``) or the layout run that covers the finding.
        trial synthesis sets the outline.
      - the first synthesis' cell and flop counts and the floorplan's
        measured utilization (specification, Floorplan)
+   * - R12
+     - A controller that registers its credit count spends a credit 5 cycles
+       after it spent the last one (command register, E0, issue at E2,
+       ``n_credit``, count), so the plan's 4 credits give 800 groups per
+       1,000 cycles against the required 990.
+     - high
+     - The controller starts with 8 credits, and the specification states the
+       edge at which ``n_credit`` changes and the 5-cycle loop. The slice is
+       unchanged.
+     - ``workload`` run (8 credits, registered count, 1,000 groups per 1,000
+       cycles); ``credits`` run (4 credits, which must give exactly 800)
+   * - R13
+     - The plan gave a configuration read no return latency. A read returned
+       early would meet an older extract's E6 return on the one return port,
+       or overtake it.
+     - medium
+     - Reads return at E6 through the extract's return pipeline, so returns
+       keep command order and never meet.
+     - ``config`` run (an extract and a register read at every spacing from
+       0 to 8 in both orders, and alternating back to back)
+   * - R14
+     - The plan gave the context enables no reset value, no sampling edge and
+       no effect. A slice that dropped every command of a disabled core would
+       never answer an extract, and one that gated the array write at E7 would
+       lose a group that issued before the disable.
+     - medium
+     - Enables reset to 1111 and are read at issue. A disabled core's DOT and
+       ZERO issue, pair and return credits but leave the array unchanged; its
+       EXTRACT returns the row.
+     - ``config`` run (a disable at every distance from 0 to 8 behind a group,
+       groups and extracts behind it); ``pairing`` run (disabled cores pair
+       and conflict)

@@ -21,8 +21,10 @@ it on incremented, so the slices number themselves 0 to 3.
 Unit controller
 ---------------
 
-* Start with 4 credits after reset, count ``n_credit`` of slice 0 only, and
-  send a command only while a credit is held.
+* Start with 8 credits after reset, count ``n_credit`` of slice 0 only, and
+  send a command only while a credit is held. With a registered credit count
+  the loop takes 5 cycles, so fewer than 5 credits lower the throughput
+  (interface, Credits).
 * Present slice k's operands k cycles after slice 0's, in the cycle in which
   the command reaches slice k's west register.
 * Returns on ``n_ext_*`` of slice k arrive k cycles after those of slice 0;

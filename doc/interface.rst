@@ -264,10 +264,15 @@ how many commands issued there: 1, or 2 for a pair. Every accepted command,
 CONFIG and reserved codes included, returns one credit at its issue edge.
 Commands dropped in reset return none.
 
-The controller starts with 4 credits, counts the credits of slice 0 only, and
-sends a command only while it holds a credit. The loop from a command presented
-at slice 0 (captured at E0) to the credit seen at the controller's own edge
-(E3) is 4 cycles, so 4 credits sustain one command a cycle.
+The controller starts with 8 credits, counts the credits of slice 0 only, and
+sends a command only while it holds a credit. With registered interfaces on
+both sides the loop takes 5 cycles. The controller's command register loads a
+command at cycle 0, slice 0 captures it at 1 (E0) and issues it at 3 (E2),
+``n_credit`` shows the credit after that edge, the controller's credit count
+takes it at 4, and the command register can spend it at 5. Five credits
+therefore sustain one command a cycle, and 4 give only 800 commands per 1,000
+cycles. The count of 8 leaves margin for a controller that registers
+``n_credit`` once more before counting it.
 
 The queue never overflows, whatever the credits. At every edge the pending
 command issues, and the command in the west register either issues with it or
@@ -330,9 +335,9 @@ A CONFIG acts on this slice when broadcast is 1 or target instance equals the
 slice's own index; otherwise it only takes an entry and returns a credit. A
 write takes effect at its issue edge, so every command behind it in the stream
 sees the new value and every command ahead of it the old one. A read addressed
-to this slice returns
-``{112'b0, value}`` on ``n_ext_data`` at E6, with value zero-extended to 16
-bits.
+to this slice returns ``{112'b0, value}`` on ``n_ext_data`` at E6, with value
+zero-extended to 16 bits. Reads and extracts share one return pipeline, so
+their returns arrive in command order, one per command, at any spacing.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +373,11 @@ bits.
      - 0
      - ignored
 
-A DOT or ZERO that names a core whose context enable is 0 issues and pairs as
-usual but leaves the array unchanged. EXTRACT reads any core.
+A DOT or ZERO that names a core whose context enable is 0 issues, pairs and
+returns its credit as usual but leaves the array unchanged. The enable is read
+at the group's issue edge, so a group that issued before a write that clears
+its enable still writes its rows at issue + 5. EXTRACT reads any core, enabled
+or not, and always returns its row.
 
 The stall counter counts conflicts and stops at 16'hFFFF.
 
@@ -404,18 +412,23 @@ configuration registers, the stall counter, ``n_credit`` and ``n_ext_valid``
 return to their reset values.
 
 * A command captured at an edge at which ``n_rst_n`` is low is dropped and
-  returns no credit. The controller must hold ``w_cmd_valid`` low during reset.
+  returns no credit, and operands that come with it are not kept. The
+  controller must hold ``w_cmd_valid`` low during reset.
 * A command captured at the first edge at which ``n_rst_n`` is high again is
   accepted and behaves as in any other cycle.
 * Outputs from edges up to and including the first edge that samples
   ``n_rst_n`` low belong to commands accepted before the reset, and are valid.
-* Rows named by commands that were accepted in the 8 cycles before that edge
-  are unknown after the reset. Other rows keep their contents.
+* The first edge in reset still writes the rows of the group due at that
+  edge. A group due later (issue + 5) is discarded and leaves its rows as they
+  were. An unpaired group therefore has its full effect when ``n_rst_n`` is
+  first sampled low at its E6 or later, and none when it is sampled low at E5
+  or earlier. A reset never leaves a row unknown.
 * The pass-through ports and the instance index keep running in reset, so a
   unit reset does not disturb fill traffic to the cores.
 
 ``n_rst_n`` must be held low for at least 8 cycles, so that the instance index
-and the pass-through valids have settled in all four slices.
+and the pass-through valids have settled in all four slices. One slice on its
+own acts fully on a reset of a single cycle.
 
 Scan
 ----
