@@ -40,6 +40,7 @@
   "seconds": 2,
   "plusargs": [
    "+test=workload",
+   "+test=credits",
    "+test=pairing",
    "+test=forwarding",
    "+test=rows",

@@ -15,9 +15,7 @@ package mdp_model_pkg;
 
   localparam int RETURN_DELAY = 4;  // issue edge E2 to return at E6
 
-  // Groups accepted this many edges before the reset acts leave their rows unknown. That is the
-  // stated 8 cycles before the edge that samples the reset low, with margin for where they start.
-  localparam int RESET_HISTORY = 10;
+  localparam int WRITE_DELAY = 5;   // issue edge to the array write
 
   typedef struct {
     bit         valid;
@@ -78,6 +76,14 @@ package mdp_model_pkg;
     return sum;
   endfunction
 
+  // A row as it was before a group changed it
+  typedef struct {
+    int         issue_edge;
+    int         index;
+    bit [127:0] value;
+    bit         known;
+  } row_undo_t;
+
   class mdp_slice_model;
 
     // ARRAY
@@ -102,8 +108,7 @@ package mdp_model_pkg;
     bit         return_valid [8];
     bit [127:0] return_data [8];
     bit         return_known [8];
-    bit [63:0]  recent_word [RESET_HISTORY];
-    bit         recent_valid [RESET_HISTORY];
+    row_undo_t  unwritten[$];  // changes of groups not yet written into the array
     int         edge_number;
 
     // PORTS AFTER THE LAST EDGE
@@ -133,10 +138,7 @@ package mdp_model_pkg;
         return_data[s] = '0;
         return_known[s] = 0;
       end
-      for (int h = 0; h < RESET_HISTORY; h++) begin
-        recent_word[h] = '0;
-        recent_valid[h] = 0;
-      end
+      unwritten.delete();
       context_enable = '0;
       gate_override = '0;
       stall_count = '0;
@@ -181,6 +183,15 @@ package mdp_model_pkg;
       endcase
     endfunction
 
+    function void note_change(int index);
+      row_undo_t change;
+      change.issue_edge = edge_number;
+      change.index = index;
+      change.value = row_value[index];
+      change.known = row_known[index];
+      unwritten.push_back(change);
+    endfunction
+
     function void dot(command_t command);
       bit [63:0] word;
       int        rows[4];
@@ -205,6 +216,7 @@ package mdp_model_pkg;
           multiplier = command.operands[160 * lane + 128 +: 32];
           sum[32 * j +: 32] = sum[32 * j +: 32] + lane_dot(source, multiplier, word[10], word[11]);
         end
+        note_change(index);
         row_value[index] = sum;
         row_known[index] = row_known[index] && command.operands_known;
       end
@@ -219,6 +231,7 @@ package mdp_model_pkg;
       if (!context_enable[core])
         return;
       for (int i = 0; i < count; i++) begin
+        note_change(core * 64 + rows[i]);
         row_value[core * 64 + rows[i]] = '0;
         row_known[core * 64 + rows[i]] = 1;
       end
@@ -255,17 +268,19 @@ package mdp_model_pkg;
       endcase
     endfunction
 
-    // Mark every row named by a recent group as unknown.
-    function void forget_recent_rows();
-      for (int h = 0; h < RESET_HISTORY; h++) begin
-        if (recent_valid[h]) begin
-          int rows[4];
-          int count;
-          count = group_rows(recent_word[h], rows);
-          for (int i = 0; i < count; i++)
-            row_known[int'(recent_word[h][5:4]) * 64 + rows[i]] = 0;
-        end
-        recent_valid[h] = 0;
+    // Groups whose write edge has passed are in the array for good.
+    function void retire_written();
+      while (unwritten.size() > 0 && unwritten[0].issue_edge + WRITE_DELAY <= edge_number)
+        void'(unwritten.pop_front());
+    endfunction
+
+    // Take back, newest first, every group that the reset discards before its write.
+    function void discard_unwritten();
+      while (unwritten.size() > 0) begin
+        row_undo_t change;
+        change = unwritten.pop_back();
+        row_value[change.index] = change.value;
+        row_known[change.index] = change.known;
       end
     endfunction
 
@@ -316,9 +331,9 @@ package mdp_model_pkg;
       accept = cmd_valid && rst_n;
       issued = 0;
 
+      retire_written();
       if (reset_q_known && !reset_q) begin
-        if (!in_reset && started)
-          forget_recent_rows();
+        discard_unwritten();
         west.valid = 0;
         pending.valid = 0;
         for (int s = 0; s < 8; s++)
@@ -356,8 +371,6 @@ package mdp_model_pkg;
       end else begin
         west.valid = 0;
       end
-      recent_valid[int'(edge_number % RESET_HISTORY)] = accept && is_group(cmd_word);
-      recent_word[int'(edge_number % RESET_HISTORY)] = cmd_word;
 
       reset_q = rst_n;
       reset_q_known = 1;

@@ -115,10 +115,32 @@ module mdp_model_test;
       model.clock(0, 0, '0, 0, '0, 2'd0);
     expect_equal("row 3 of core 0 kept", 128'(model.row_known[3]), 1);
     expect_equal("row 51 of core 1 kept", 128'(model.row_known[64 + 51]), 1);
-    expect_equal("row 5 of core 2 lost", 128'(model.row_known[128 + 5]), 0);
-    expect_equal("row 53 of core 2 lost", 128'(model.row_known[128 + 53]), 0);
+    expect_equal("row 5 of core 2, zero discarded", 128'(model.row_known[128 + 5]), 0);
+    expect_equal("row 53 of core 2, zero discarded", 128'(model.row_known[128 + 53]), 0);
     expect_equal("enables after reset", 128'(model.context_enable), 128'(4'hF));
     expect_equal("credit in reset", 128'(model.credit), 0);
+  endtask
+
+  // A DOT of ones into zeroed rows, with n_rst_n first sampled low at its E<low_edge>
+  task automatic check_reset_write_edge(int low_edge, bit written);
+    mdp_slice_model model;
+    model = new();
+    repeat (9)
+      model.clock(0, 0, '0, 0, '0, 2'd0);
+    model.clock(1, 1, 64'h0000_0000_0000_5062, 0, '0, 2'd0);
+    repeat (8)
+      model.clock(1, 0, '0, 0, '0, 2'd0);
+    model.clock(1, 1, 64'h0000_0000_0000_5061, 1, {80{8'h01}}, 2'd0);
+    repeat (low_edge - 1)
+      model.clock(1, 0, '0, 0, '0, 2'd0);
+    repeat (8)
+      model.clock(0, 0, '0, 0, '0, 2'd0);
+    for (int q = 0; q < 4; q++) begin
+      expect_equal($sformatf("row %0d of core 2, reset low at E%0d", 16 * q + 5, low_edge),
+                   model.row_value[128 + 16 * q + 5], written ? {4{32'd4}} : '0);
+      expect_equal($sformatf("row %0d of core 2 known", 16 * q + 5),
+                   128'(model.row_known[128 + 16 * q + 5]), 1);
+    end
   endtask
 
   initial begin
@@ -140,6 +162,8 @@ module mdp_model_test;
     check_stream();
     check_saturation();
     check_reset_rows();
+    check_reset_write_edge(5, 0);
+    check_reset_write_edge(6, 1);
 
     if (cases < 150 || failures != 0) begin
       $display("MODEL FAIL: %0d of %0d checks failed", failures, cases);

@@ -76,8 +76,10 @@ module mdp_slice_tb;
   int                credit_wait;
   bit                trace;
 
-  int                credits;         // unit controller
+  int                credit_limit;    // unit controller, with a registered credit count
+  int                credits;
   int                credit_seen;     // n_credit after the last edge
+  int                credit_counted;  // n_credit of the edge before, now in the count
   int                outstanding;     // accepted and not yet returned
   bit                previous_rst_n;
   bit                reset_acted;
@@ -197,17 +199,21 @@ module mdp_slice_tb;
       compare("n_ext_data", 288'(n_ext_data), 288'(model.ext_data));
 
     // UNIT CONTROLLER
+    // The controller registers n_credit and then adds it to its count, so a
+    // credit can be spent two edges after n_credit shows it.
     if (!n_rst_n) begin
-      credits = 4;
+      credits = credit_limit;
+      credit_counted = 0;
     end else begin
       if (w_cmd_valid) begin
         if (credits < 1)
           mismatch("command sent without a credit");
         credits--;
       end
-      credits += credit_seen;
-      if (credits > 4)
+      credits += credit_counted;
+      if (credits > credit_limit)
         mismatch($sformatf("controller holds %0d credits", credits));
+      credit_counted = credit_seen;
     end
     credit_seen = (n_rst_n && !$isunknown(n_credit)) ? int'(n_credit) : 0;
     if (reset_acted && !$isunknown(n_credit) && int'(n_credit) > max_credit_seen)
@@ -255,7 +261,9 @@ module mdp_slice_tb;
           if (step.cmd_valid) begin
             w_cmd_valid = 1;
             w_cmd_data = step.word;
-            n_op_valid = 0;
+            n_op_valid = step.op_valid;
+            if (step.op_valid)
+              n_op_data = step.op_data;
           end
           void'(stimulus.steps.pop_front());
         end
@@ -313,8 +321,8 @@ module mdp_slice_tb;
     cycle = 0;
     errors = 0;
     credit_wait = 0;
-    credits = 4;
     credit_seen = 0;
+    credit_counted = 0;
     outstanding = 0;
     previous_rst_n = 1;
     reset_acted = 0;
@@ -342,13 +350,17 @@ module mdp_slice_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 150000;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("credits=%d", credit_limit))
+      credit_limit = test_name == "credits" ? 4 : 8;
+    credits = credit_limit;
     noise_state = 64'h2545_F491_4F6C_DD1D ^ 64'(seed);
-    idle_noise = test_name != "workload";
+    idle_noise = test_name != "workload" && test_name != "credits";
     model = new();
     stimulus = new(seed, test_name);
 
     case (test_name)
       "workload":   stimulus.workload();
+      "credits":    stimulus.workload();
       "pairing":    stimulus.pairing();
       "forwarding": stimulus.forwarding();
       "rows":       stimulus.row_rule();
@@ -366,7 +378,7 @@ module mdp_slice_tb;
       @(negedge clk);
 
     // CLOSING CHECKS
-    if (outstanding != 0 || credits != 4)
+    if (outstanding != 0 || credits != credit_limit)
       finish_fail($sformatf("%0d commands outstanding, controller holds %0d credits", outstanding, credits));
     if (model.command_count < 100)
       finish_fail($sformatf("only %0d commands issued", model.command_count));
@@ -378,6 +390,16 @@ module mdp_slice_tb;
         if (per_kcycle < 990)
           finish_fail($sformatf("%0d four-vector groups in %0d cycles", four_dot_issued,
                                 last_four_dot - first_four_dot + 1));
+      end
+      "credits": begin
+        int per_kcycle;
+        int expected;
+        per_kcycle = four_dot_issued * 1000 / (last_four_dot - first_four_dot + 1);
+        expected = credit_limit >= 5 ? 1000 : 200 * credit_limit;
+        $display("%0d credits, registered count: %0d groups per 1,000 cycles", credit_limit, per_kcycle);
+        if (per_kcycle < expected - 5 || per_kcycle > expected)
+          finish_fail($sformatf("credit loop is not 5 cycles: %0d four-vector groups in %0d cycles",
+                                four_dot_issued, last_four_dot - first_four_dot + 1));
       end
       "pairing": begin
         if (model.pair_count < 300 || model.conflict_count < 65600 || max_credit_seen != 2)

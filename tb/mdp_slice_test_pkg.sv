@@ -4,6 +4,7 @@ package mdp_slice_test_pkg;
   import mdp_model_pkg::*;
 
   localparam int ANY = -1;  // drawn at random
+  localparam int RESET_CHECK = 10;  // steps ahead of a reset whose groups' rows are read back after it
 
   typedef enum int {
     STEP_IDLE,
@@ -33,7 +34,7 @@ package mdp_slice_test_pkg;
     bit [5:0]  gate_value;         // clock-gate overrides written by random traffic
     int        reset_per_mille;    // chance of a reset before each random command
     bit [63:0] recent[$];          // words of the last steps, 0 where no group
-    bit [63:0] lost[$];            // groups whose rows a reset left unknown
+    bit [63:0] reset_groups[$];    // groups just ahead of a reset
 
     function new(int seed, string name);
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
@@ -220,7 +221,7 @@ package mdp_slice_test_pkg;
 
     function void remember(bit [63:0] word);
       recent.push_back(is_group(word) ? word : 64'h0);
-      if (recent.size() > RESET_HISTORY)
+      if (recent.size() > RESET_CHECK)
         void'(recent.pop_front());
     endfunction
 
@@ -255,12 +256,12 @@ package mdp_slice_test_pkg;
       send_with_operands(word, word[2:0] == OP_DOT ? 80 : 5);
     endfunction
 
-    // Reset for the given cycles. Rows of the groups just ahead of it are noted as lost.
+    // Reset for the given cycles. The groups just ahead of it are noted, to read their rows back.
     function void reset(int cycles, bit drop_commands = 0, bit change_index = 0);
       step_t step;
       foreach (recent[k])
         if (recent[k] != 0)
-          lost.push_back(recent[k]);
+          reset_groups.push_back(recent[k]);
       recent.delete();
       for (int k = 0; k < cycles; k++) begin
         step = new_step(STEP_RESET);
@@ -268,6 +269,8 @@ package mdp_slice_test_pkg;
         if (drop_commands && chance(40)) begin
           step.cmd_valid = 1;
           step.word = chance(50) ? random_config() : dot_word(ANY, ANY, ANY, 0);
+          step.op_valid = chance(70);
+          step.op_data = random_operands();
         end
         if (k == 2 && change_index) begin
           own_index = 2'(below(4));
@@ -295,13 +298,16 @@ package mdp_slice_test_pkg;
           send(zero_word(core, 1, v, ANY));
     endfunction
 
-    function void zero_lost();
-      while (lost.size() > 0) begin
+    // Every row of the groups ahead of the last resets, written or discarded by the reset
+    function void extract_reset_rows();
+      while (reset_groups.size() > 0) begin
         bit [63:0] word;
         int        rows[4];
-        word = lost.pop_front();
-        void'(group_rows(word, rows));
-        send(zero_word(int'(word[5:4]), 1, rows[0] % 16, ANY));
+        int        count;
+        word = reset_groups.pop_front();
+        count = group_rows(word, rows);
+        for (int i = 0; i < count; i++)
+          send(extract_word(int'(word[5:4]), rows[i]));
       end
     endfunction
 
@@ -352,7 +358,7 @@ package mdp_slice_test_pkg;
         v = chance(50) ? hot_v[hot] : below(16);
         idle(pick_gap(dense_percent));
         if (reset_per_mille > 0 && below(1000) < reset_per_mille) begin
-          reset_in_traffic(below(5));
+          reset_in_traffic(below(6));
           continue;
         end
         choice = below(100);
@@ -388,8 +394,9 @@ package mdp_slice_test_pkg;
         send(extract_word(ANY, ANY));
       send_group(dot_word(ANY, ANY, ANY, ANY));
       send(extract_word(ANY, ANY));
-      length = 8 + below(5);
-      reset(length, kind == 1, chance(50));
+      // the slice itself acts fully on a reset of one cycle
+      length = chance(40) ? (chance(50) ? 1 : 2 + below(6)) : 8 + below(5);
+      reset(length, kind == 1 || kind == 5, length > 2 && chance(50));
       case (kind)
         0: read_register(below(3));
         1: send(extract_word(ANY, ANY));
@@ -398,11 +405,21 @@ package mdp_slice_test_pkg;
           send_group(dot_word(ANY, 0, ANY, 1));
         end
         3:       send(zero_word(ANY, 1, ANY, 0));
-        default: send_group(dot_word(ANY, 1, ANY, 0));
+        4:       send_group(dot_word(ANY, 1, ANY, 0));
+        default: begin
+          // kept operands, which the dropped commands must not have replaced
+          int core;
+          int v;
+          core = below(4);
+          v = below(16);
+          send(zero_word(core, 1, v, ANY));
+          send(dot_word(core, 1, v, ANY));
+          send(extract_word(core, 16 * below(4) + v));
+        end
       endcase
       fill_percent = saved_fill;
       read_all_registers();
-      zero_lost();
+      extract_reset_rows();
     endfunction
 
     // Unrelated commands that keep the issue distance: four-vector groups on other rows of
@@ -658,6 +675,47 @@ package mdp_slice_test_pkg;
       write_register(REG_CONTEXT, 16'h000F);
       extract_all();
 
+      // a context disabled at every distance behind a group, and groups at every distance behind that
+      for (int distance = 0; distance <= 8; distance++)
+        for (int core = 0; core < 4; core++) begin
+          int v;
+          v = below(16);
+          send(zero_word(core, 1, v, ANY));
+          send(dot_word(core, ANY, v, ANY), 1, random_operands());
+          idle(distance);
+          write_register(REG_CONTEXT, 16'(4'hF & ~(4'b1 << core)));
+          idle(below(9));
+          send(dot_word(core, ANY, v, ANY), 1, random_operands());
+          send(zero_word(core, 0, v, ANY));
+          send(extract_word(core, 16 * below(4) + v));
+          write_register(REG_CONTEXT, 16'h000F);
+          idle(distance);
+          send(dot_word(core, ANY, v, ANY), 1, random_operands());
+          send(extract_word(core, 16 * below(4) + v));
+        end
+      extract_all();
+
+      // extracts and register reads returning at every spacing, in both orders
+      for (int n = 0; n < 6; n++)
+        send_group(dot_word(ANY, 0, ANY, 0));
+      for (int spacing = 0; spacing <= 8; spacing++)
+        for (int address = 0; address < 4; address++) begin
+          send(extract_word(ANY, ANY));
+          idle(spacing);
+          read_register(address);
+          idle(below(3));
+          read_register(address);
+          idle(spacing);
+          send(extract_word(ANY, ANY));
+          idle(below(3));
+        end
+      for (int n = 0; n < 60; n++) begin
+        if (n % 2 == 0)
+          send(extract_word(ANY, ANY));
+        else
+          read_register(below(4));
+      end
+
       // reserved codes between groups that would pair
       for (int n = 0; n < 300; n++) begin
         if (chance(40))
@@ -677,7 +735,7 @@ package mdp_slice_test_pkg;
         read_register(below(4));
       end
       write_register(REG_CONTEXT, 16'h000F);
-      zero_lost();
+      extract_reset_rows();
       extract_all();
     endfunction
 
@@ -721,13 +779,13 @@ package mdp_slice_test_pkg;
       read_all_registers();
       reset(8);
       read_all_registers();
-      zero_lost();
+      extract_reset_rows();
       extract_all();
 
       // reset in mid-traffic, each kind of first command
-      for (int round = 0; round < 15; round++) begin
+      for (int round = 0; round < 18; round++) begin
         random_traffic(30 + below(30), 80);
-        reset_in_traffic(round % 5);
+        reset_in_traffic(round % 6);
       end
       extract_all();
     endfunction
@@ -738,7 +796,7 @@ package mdp_slice_test_pkg;
       zero_all();
       random_traffic(4500, 55);
       write_register(REG_CONTEXT, 16'h000F);
-      zero_lost();
+      extract_reset_rows();
       extract_all();
     endfunction
 
