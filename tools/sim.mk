@@ -5,7 +5,7 @@ SIM_RTL     := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v))
 SIM_BENCH   := model/mdp_model_pkg.sv tb/mdp_slice_test_pkg.sv tb/mdp_slice_tb.sv
 
 # One run a word, commas between its plusargs
-SIM_RUNS := test=workload test=pairing test=forwarding test=rows test=config test=gates \
+SIM_RUNS := test=workload test=credits test=pairing test=forwarding test=rows test=config test=gates \
             test=reset test=random,seed=1 test=random,seed=2
 
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style
