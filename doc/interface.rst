@@ -262,7 +262,9 @@ Credits
 ``n_credit`` is a register. After the edge at which commands issue, it holds
 how many commands issued there: 1, or 2 for a pair. Every accepted command,
 CONFIG and reserved codes included, returns one credit at its issue edge.
-Commands dropped in reset return none.
+Commands dropped in reset return none, and neither does an accepted command
+that a reset discards before it issues. The controller starts its count
+afresh after a reset.
 
 The controller starts with 8 credits, counts the credits of slice 0 only, and
 sends a command only while it holds a credit. With registered interfaces on
@@ -337,7 +339,8 @@ write takes effect at its issue edge, so every command behind it in the stream
 sees the new value and every command ahead of it the old one. A read addressed
 to this slice returns ``{112'b0, value}`` on ``n_ext_data`` at E6, with value
 zero-extended to 16 bits. Reads and extracts share one return pipeline, so
-their returns arrive in command order, one per command, at any spacing.
+their returns arrive in command order at any spacing, one for each EXTRACT and
+for each read addressed to this slice.
 
 .. list-table::
    :header-rows: 1
@@ -406,8 +409,9 @@ Reset
 -----
 
 ``n_rst_n`` is registered at the port. The slice is in reset in every cycle that
-follows an edge at which ``n_rst_n`` was sampled low. At the first edge of such
-a cycle, every command in the queue and the pipeline is discarded, and the
+follows an edge at which ``n_rst_n`` was sampled low. The first edge in reset
+is therefore the edge after the one that first samples ``n_rst_n`` low. At that
+edge every command in the queue and the pipeline is discarded, and the
 configuration registers, the stall counter, ``n_credit`` and ``n_ext_valid``
 return to their reset values.
 

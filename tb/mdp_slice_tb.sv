@@ -378,6 +378,8 @@ module mdp_slice_tb;
       @(negedge clk);
 
     // CLOSING CHECKS
+    if (errors > 0)
+      finish_fail($sformatf("%0d mismatches", errors));
     if (outstanding != 0 || credits != credit_limit)
       finish_fail($sformatf("%0d commands outstanding, controller holds %0d credits", outstanding, credits));
     if (model.command_count < 100)
