@@ -5,7 +5,8 @@ The sign-off command judges most of the block. The checks below cover the
 targets that it does not measure, and run in ``make project-checks`` (all of
 them) and ``make ci`` (the floorplan check). Each exits non-zero on a miss and
 on anything it cannot read, and each was seen to fail on a damaged input
-before it was trusted. The figures are those of run r11.
+before it was trusted. The figures are those of run r11 on the layout, and
+of run r13 for the model.
 
 .. list-table::
    :header-rows: 1
@@ -13,7 +14,7 @@ before it was trusted. The figures are those of run r11.
 
    * - check
      - what it holds
-     - r08
+     - result
      - seen to fail on
    * - ``check-floorplan``
      - outline 2:1, utilization 53% (-1.5 to +4 points at placement),
@@ -67,5 +68,45 @@ before it was trusted. The figures are those of run r11.
    * - ``model-test``
      - the reference model against known answers typed from the
        specification
-     - 192 checks pass
-     - one corrupted lane sum, and separately one corrupted stream value
+     - 208 checks pass
+     - one corrupted lane sum, and separately one corrupted stream value;
+       a model that writes the array 4 or 6 edges after issue instead of 5
+       (the reset's write edge)
+
+Bench checks
+------------
+
+The testbench compares every output in every cycle with the reference model,
+and the sign-off command runs it and draws mutants against it. Checks added
+to it since r11 were run on damaged copies of the RTL, built with the same
+bench, before they were trusted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - damaged RTL
+     - result
+   * - ``credits`` run: exactly 800 groups per 1,000 cycles with 4 credits
+       and a registered count
+     - ``n_credit`` one edge late
+     - 667 groups per 1,000 cycles, run fails (``n_credit`` compares
+       switched off)
+   * - ``config`` run: register reads and extracts at every spacing
+     - register reads returning at E5
+     - ``n_ext_valid`` mismatch
+   * - ``config`` run: context disable at every distance
+     - the enable read one edge after issue
+     - ``n_ext_data`` mismatch on the next extract of the row
+   * - ``reset`` run: dropped commands with operands, then a DOT on the
+       kept operands
+     - commands accepted in reset (a surviving mutant of r11)
+     - ``n_ext_data`` mismatch
+   * - ``reset`` run: one-cycle resets with groups in flight
+     - bank 0's E3 valid without reset (a surviving mutant of r11)
+     - ``n_ext_data`` mismatch
+   * - any run: no mismatch at all by the end, whatever ``+max_errors``
+     - none; the model with array writes at issue + 4, with
+       ``+max_errors=1000``
+     - 39 mismatches, run fails (it printed BENCH PASS before)

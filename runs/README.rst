@@ -139,3 +139,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r12_final_clean_checkout.rst``
+   * - r13
+     - e7fd323
+     - ``make signoff`` from a clean checkout after the credit, return and reset tests; SIGNOFF PASS, record held, every project check passes
+     - +32.8
+     - 0
+     - +11.3
+     - 5
+     - 0
+     - 5,630
+     - ``r13_credits_and_reset.rst``

@@ -16,16 +16,16 @@ with one register stage.
 
 Figures from commit `ab6ab02`: sign-off run r11 (the sign-off command on the
 routed layout, SIGNOFF PASS) and the project's own checks on the same layout.
-Runs are listed in [runs/README.rst](runs/README.rst); r10 rebuilt the
-previous layout from a clean checkout and passed sign-off against the
-committed record.
+Run r13 rebuilt that layout from a clean checkout of commit `e7fd323`, with
+the later testbench, and gave the same figures with SIGNOFF PASS. Runs are
+listed in [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 | +32.8 ps | r11 |
 | hold, `func`, FF, 10 ps uncertainty | >= 0 | +11.3 ps | r11 |
 | setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,548 ps, +11.3 ps | r11 |
-| throughput, four-vector groups per 1,000 cycles | >= 990 | 1000 | r11 (bench) |
+| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | r13 (bench) |
 | clock insertion delay at SS, SRAM pins included | <= 350 ps | 134 to 212 ps | r11 (own check) |
 | clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 77.7 ps | r11 (own check) |
 | static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.18%, VSS 1.30% | r11 |
@@ -46,17 +46,22 @@ model with a 10% derate, and is an estimate.
 ## Status
 
 **Signed off:** the sign-off command gave SIGNOFF PASS on the routed layout
-of commit `ab6ab02` (run r11), and `make signoff` from a clean checkout of
-commit `0416633` rebuilt the same layout, passed the sign-off command against
-the committed record and passed every project check (run r12). RTL and outline are frozen at commit `6a9bfa3` (core 162.162 x
-81.540 um, die 164.214 x 82.080 um); later RTL changes need a reason from a
-report, a review or a failing test.
+of commit `ab6ab02` (run r11). `make signoff` from a clean checkout of commit
+`e7fd323` rebuilt the same layout, passed the sign-off command against the
+committed record with the extended testbench, passed every project check and
+wrote the hand-off views (run r13). RTL and outline are frozen at commit
+`6a9bfa3` (core 162.162 x 81.540 um, die 164.214 x 82.080 um); later RTL
+changes need a reason from a report, a review or a failing test, and the
+second review of the plan needed none.
 
 Closed:
 
-- Full-size RTL, reference model and testbench: nine bench runs pass, with
-  100% line and branch coverage; 29 of 30 mutants and 17 of 20 control
-  mutants are caught.
+- Full-size RTL, reference model and testbench: ten bench runs pass, with
+  100% line and branch coverage; 29 of 30 mutants and 19 of 20 control
+  mutants are caught (r13).
+- The plan's review findings R1 to R14, each with its covering run
+  ([doc/design_review.rst](doc/design_review.rst)). The controller needs
+  8 credits, not the plan's 4 (R12).
 - Floorplan, power grid, scan (sixteen chains), clock tree, routing, ECO and
   GDS from `make gds`; hand-off views from `make handoff`.
 - Every sign-off check in both modes at SS, TT and FF, and every project
@@ -73,6 +78,9 @@ Open, and weaknesses that the checks pass with little margin:
   them; LVS traces metal to pins, since the kit has no LVS deck.
 - The design holds 30,192 cells against the planned 50,000: the lane count
   is already sixteen, the top of its range, and is not a parameter.
+- Two mutants survive: one bank's operand clock gate forced open by its
+  enable or its override. They change power only, and the bench sees only
+  the ports.
 
 ## Build and test
 
@@ -90,7 +98,7 @@ scan targets. It takes about ten minutes on four cores.
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, ECO, GDS (about 3 minutes) |
 | `make signoff` | the whole sign-off from a clean checkout: layout, the sign-off command, the project's own checks, hand-off views |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table in `build/handoff/` |
-| `make bench` | the nine bench runs in Verilator |
+| `make bench` | the ten bench runs in Verilator |
 | `make project-checks` | the project's own checks: floorplan and scan targets, clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, reset X check |
 
 The project needs the machine's `signoff` command, which is its sign-off;
