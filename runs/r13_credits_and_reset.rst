@@ -61,6 +61,12 @@ mismatch left at its end, which matters only with ``+max_errors`` above 1,
 and no run in the project passes that option; the sign-off command's bench,
 coverage and mutant checks passed again on it.
 
+The sign-off command checks DRC on 36 of the die's 153 windows. Four more
+draws of the r13 layout (``--only drc --seed`` 2 to 5) ran the deck on
+36 windows each, with 0 violations in every draw. How far the five draws
+overlap was not measured; at random they would cover about three quarters of
+the windows.
+
 Still open: the two remaining survivors force one bank's operand clock gate
 open (its enable and its override stuck at 1). They change power only, and
 no test at the ports can see them, since the bench may not look inside the

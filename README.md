@@ -75,7 +75,9 @@ Open, and weaknesses that the checks pass with little margin:
 - Global route leaves 5 gcell edges in the fill band one track over the
   router's derated capacity; detailed routing is clean.
 - DRC runs on 36 of the die's 153 windows, as the sign-off command samples
-  them; LVS traces metal to pins, since the kit has no LVS deck.
+  them; four more draws of 36 (seeds 2 to 5, run r13) were clean too, and
+  their overlap was not measured. LVS traces metal to pins, since the kit
+  has no LVS deck.
 - The design holds 30,192 cells against the planned 50,000: the lane count
   is already sixteen, the top of its range, and is not a parameter.
 - Two mutants survive: one bank's operand clock gate forced open by its
