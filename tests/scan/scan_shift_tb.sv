@@ -80,7 +80,10 @@ endfunction
 // CONTENTS AFTER LOADING
 // After LONGEST shifts, position k of every chain holds the bit applied k
 // cycles before the last one, inverted where the report says so. The probe
-// sees the flop's inverting output.
+// sees the flop's inverting output. One look can miss two flops that the
+// report swaps, when both expect the same bit, so the contents are checked
+// after each of several further shifts.
+localparam int CONTENT_CHECKS = 16;
 function automatic void check_contents(int last);
     int wrong;
     bit stored;
@@ -161,7 +164,7 @@ initial begin
         for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
             observed[chain][cycle] = e_scan_out[chain];
         end
-        if (cycle == LONGEST - 1) begin
+        if (cycle >= LONGEST - 1 && cycle < LONGEST - 1 + CONTENT_CHECKS) begin
             check_contents(cycle);
         end
     end
