@@ -27,3 +27,53 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Damaged RTL, model and benches for the testbench and the reset check, and
+# damaged layout results for the project's own checks. Make is told not to
+# remake a damaged result from its inputs.
+[[fault]]
+patch = "tests/faults/credit_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/accept_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/model_write_edge.patch"
+command = "make model-test"
+says = "MODEL FAIL"
+
+[[fault]]
+patch = "tests/faults/no_reset_cycle.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "slvt_netlist"
+build = "python3 tests/faults/damage.py slvt build/mdp_slice/6_final.v"
+command = "make -o build/mdp_slice/6_final.v check-vt"
+says = "FAIL SLVT"
+needs = ["build/mdp_slice/6_final.v"]
+
+[[fault]]
+name = "slow_clock_leaf"
+build = "python3 tests/faults/damage.py slow_leaf build/mdp_slice/6_final.spef"
+command = "make -o build/mdp_slice/6_final.def -o build/mdp_slice/6_final.spef check-clock"
+says = "FAIL skew"
+needs = ["build/mdp_slice/6_final.def", "build/mdp_slice/6_final.spef"]
+
+[[fault]]
+name = "swapped_chain_report"
+build = "python3 tests/faults/damage.py swap_chain build/mdp_slice/reports/3_scan_chains.txt"
+command = "make -o build/mdp_slice/6_final.v -o build/mdp_slice/reports/3_scan_chains.txt check-scan"
+says = "SCAN FAIL"
+needs = ["build/mdp_slice/6_final.v", "build/mdp_slice/reports/3_scan_chains.txt"]
+
+[[fault]]
+name = "moved_east_pin"
+build = "python3 tests/faults/damage.py move_pin build/mdp_slice/3_place.def"
+command = "make -o build/mdp_slice/3_place.def check-floorplan"
+says = "1 differ"
+needs = ["build/mdp_slice/3_place.def"]
