@@ -48,7 +48,9 @@ of run r13 for the model.
        with the inverting scan flops; chain lengths and every stored bit
      - 16 chains of 427 and 428
      - a netlist with one flop skipped in chain 7, and a chain report with
-       two positions swapped
+       two positions swapped. One look at the contents missed such a swap
+       whenever both flops expected the same bit, so the contents are
+       compared after 16 shifts since r14
    * - ``check-views``
      - every port arc of the Liberty models at SS, TT and FF within 10 ps of
        the extracted macro timed flat at the same corner
@@ -72,6 +74,26 @@ of run r13 for the model.
      - one corrupted lane sum, and separately one corrupted stream value;
        a model that writes the array 4 or 6 edges after issue instead of 5
        (the reset's write edge)
+
+Planted faults
+--------------
+
+Eight of these damaged inputs are planted again on every full sign-off run,
+as the sign-off configuration's faults, and each must make its check fail:
+
+* the RTL with ``n_credit`` one edge late, and with commands accepted in
+  reset (testbench);
+* the model writing the array one edge early (``model-test``);
+* the reset check with no reset cycle (``xcheck``);
+* the routed netlist with every RVT cell turned SLVT (``check-vt``);
+* one leaf clock net with 200 times its resistance (``check-clock``);
+* positions 10 and 11 of chain 7 swapped in the chain report
+  (``check-scan``);
+* ``e_fill_data[0]`` moved by 0.256 um at placement (``check-floorplan``).
+
+The damage scripts and patches are in ``tests/faults/``. Make is told not to
+remake a damaged layout result from its inputs. The Liberty, abutment and
+port checks were shown to fail by hand only.
 
 Bench checks
 ------------

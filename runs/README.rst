@@ -149,3 +149,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r13_credits_and_reset.rst``
+   * - r14
+     - d57791b
+     - ``make signoff`` from a clean checkout with eight planted faults and the stricter scan check; SIGNOFF PASS, faults caught, every project check passes
+     - +32.8
+     - 0
+     - +11.3
+     - 5
+     - 0
+     - 5,630
+     - ``r14_faults.rst``

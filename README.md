@@ -16,9 +16,10 @@ with one register stage.
 
 Figures from commit `ab6ab02`: sign-off run r11 (the sign-off command on the
 routed layout, SIGNOFF PASS) and the project's own checks on the same layout.
-Run r13 rebuilt that layout from a clean checkout of commit `e7fd323`, with
-the later testbench, and gave the same figures with SIGNOFF PASS. Runs are
-listed in [runs/README.rst](runs/README.rst).
+Runs r13 and r14 rebuilt that layout from clean checkouts of commits
+`e7fd323` and `d57791b`, with the later testbench and planted faults, and
+gave the same figures with SIGNOFF PASS. Runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,9 +48,9 @@ model with a 10% derate, and is an estimate.
 
 **Signed off:** the sign-off command gave SIGNOFF PASS on the routed layout
 of commit `ab6ab02` (run r11). `make signoff` from a clean checkout of commit
-`e7fd323` rebuilt the same layout, passed the sign-off command against the
-committed record with the extended testbench, passed every project check and
-wrote the hand-off views (run r13). RTL and outline are frozen at commit
+`d57791b` rebuilt the same layout, passed the sign-off command against the
+committed record with the extended testbench and eight planted faults caught,
+passed every project check and wrote the hand-off views (run r14). RTL and outline are frozen at commit
 `6a9bfa3` (core 162.162 x 81.540 um, die 164.214 x 82.080 um); later RTL
 changes need a reason from a report, a review or a failing test, and the
 second review of the plan needed none.
@@ -66,6 +67,9 @@ Closed:
   GDS from `make gds`; hand-off views from `make handoff`.
 - Every sign-off check in both modes at SS, TT and FF, and every project
   check (`make project-checks`, listed in [doc/checks.rst](doc/checks.rst)).
+- Eight planted faults (RTL, model, reset check, netlist, SPEF, chain report
+  and DEF damage) each make the bench or their own check fail, on every full
+  sign-off run (r14).
 
 Open, and weaknesses that the checks pass with little margin:
 
@@ -83,6 +87,8 @@ Open, and weaknesses that the checks pass with little margin:
 - Two mutants survive: one bank's operand clock gate forced open by its
   enable or its override. They change power only, and the bench sees only
   the ports.
+- The Liberty-arc, abutment and port-structure checks were seen to fail by
+  hand only; they have no planted fault.
 
 ## Build and test
 
