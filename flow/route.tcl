@@ -1,9 +1,4 @@
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/procs.tcl
-set results $::env(RESULTS_DIR)
-set reports $results/reports
-file mkdir $reports
-set_thread_count $thread_count
+source [file dirname [info script]]/stage.tcl
 
 read_routed $results/4_cts.odb
 set_wire_rc -clock -layer $clock_wire_layer
