@@ -5,7 +5,7 @@ LAYOUT_STAMP_DIR := $(LAYOUT_DIR)/stamps
 LAYOUT_SDC := constraints/flow.sdc
 SYNTH_NETLIST ?= build/mdp_slice/1_synth.v
 
-LAYOUT_COMMON = flow/settings.tcl flow/procs.tcl tools/hooks/stage.tcl $(FLOW_SDC_FILES)
+LAYOUT_COMMON = flow/stage.tcl flow/settings.tcl flow/procs.tcl tools/hooks/stage.tcl $(FLOW_SDC_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/guides.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS = $(LAYOUT_DIR)/3_place.def flow/settings.tcl flow/picture.tcl
