@@ -92,6 +92,7 @@ module mdp_slice_tb;
   int                four_dot_issued;
   int                first_four_dot;
   int                last_four_dot;
+  int                per_kcycle;      // four-vector groups per 1,000 cycles
 
   localparam int HISTORY = 24;
   string             history [HISTORY];
@@ -384,19 +385,16 @@ module mdp_slice_tb;
       finish_fail($sformatf("%0d commands outstanding, controller holds %0d credits", outstanding, credits));
     if (model.command_count < 100)
       finish_fail($sformatf("only %0d commands issued", model.command_count));
+    per_kcycle = four_dot_issued * 1000 / (last_four_dot - first_four_dot + 1);
     case (test_name)
       "workload": begin
-        int per_kcycle;
-        per_kcycle = four_dot_issued * 1000 / (last_four_dot - first_four_dot + 1);
         $display("FIGURE groups_per_kcycle %0d", per_kcycle);
         if (per_kcycle < 990)
           finish_fail($sformatf("%0d four-vector groups in %0d cycles", four_dot_issued,
                                 last_four_dot - first_four_dot + 1));
       end
       "credits": begin
-        int per_kcycle;
         int expected;
-        per_kcycle = four_dot_issued * 1000 / (last_four_dot - first_four_dot + 1);
         expected = credit_limit >= 5 ? 1000 : 200 * credit_limit;
         $display("%0d credits, registered count: %0d groups per 1,000 cycles", credit_limit, per_kcycle);
         if (per_kcycle < expected - 5 || per_kcycle > expected)
