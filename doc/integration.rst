@@ -15,6 +15,15 @@ both edges keeps standard cells apart, so neighbours meet only at pins and
 rails. Slice 0's west pins are driven by the unit controller and the cluster's
 L2 fill-return bus; slice 3's east pins drive the bus on towards the cores.
 
+Size
+----
+
+The die is 164.214 x 82.080 um (13,478.7 um2), frozen with the RTL. The
+slice holds about 30,000 standard cells at sixteen lanes (30,192 routed) and
+eight 64 x 64 two-port SRAMs. The plan's first estimate of about 50,000 cells
+was the estimate's error, not a cut in function; the chip's area budget for
+the 64 slices follows the die, not the cell count.
+
 Tie slice 0's ``w_inst_idx`` to 0. Each slice registers the index and passes
 it on incremented, so the slices number themselves 0 to 3.
 

@@ -249,14 +249,20 @@ fails near 800 ps with stock settings.
 Size
 ----
 
-Trial synthesis at sixteen lanes, the largest lane count of the plan, gives
-30,351 cells and 6,835 flops, with 116 clock gates, against the plan's
-estimate of about 50,000 cells and 8,000 to 12,000 flops. The difference is in
-the estimate, not in the function: every register of the pipeline is there,
-and the lane count cannot rise above sixteen. We keep sixteen lanes, which the
-throughput of one four-vector group a cycle needs, and size the outline from
-the synthesized netlist. Eight lanes would halve the throughput and save
-nothing that the floorplan needs.
+The planned size is about 30,000 cells at sixteen lanes. Trial synthesis at
+sixteen lanes, the largest lane count of the plan, gives 30,351 cells and
+6,835 flops, with 116 clock gates; the routed slice holds 30,192 cells. The
+plan's first estimate of about 50,000 cells and 8,000 to 12,000 flops was the
+estimate's error, not a cut in function: every register of the pipeline is
+there, and the lane count cannot rise above sixteen. The locked cell limit is
+60,000, twice the measured count. The outline is sized from the synthesized
+netlist.
+
+The lane count is sixteen and is not a parameter of the RTL. Sixteen lanes
+are what the throughput of one four-vector group a cycle needs. An eight-lane
+slice would take two cycles for each group and need another issue rule, one
+that stalls the command stream on every group; it would be a derivative of
+this design with its own interface and verification, and is not part of it.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -71,3 +71,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_groups_per_kcycle"
 min = 990
+
+[[goal]]
+figure = "die_area_um2"
+min = 13478
+max = 13479

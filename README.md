@@ -38,7 +38,7 @@ gave the same figures with SIGNOFF PASS. Runs are listed in
 | Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 0.9 ps worst | r11 (own check) |
 | two abutted slices, east to west, models only, every corner | >= 0 | setup +354 ps, hold +105 ps | r11 (own check) |
 | DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | r11 |
-| size | about 50,000 cells | 30,192 cells, 6,835 flops, 16 lanes | r11 |
+| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,192 cells, 6,835 flops, 16 lanes | r11 |
 | power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | r11 |
 
 Every figure that depends on the SRAMs rests on the kit's typical-only SRAM
