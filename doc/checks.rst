@@ -42,7 +42,8 @@ of run r13 for the model.
        chain
      - pass
      - the r05 layout, whose chains started and ended on gated flops
-       (24 faults), and a port buffer swapped for an AND gate
+       (24 faults), and a port buffer swapped for an AND gate. A planted
+       fault covers it now
    * - ``check-scan``
      - shift through all sixteen chains of the routed netlist at 4 ns,
        with the inverting scan flops; chain lengths and every stored bit
@@ -56,13 +57,14 @@ of run r13 for the model.
        the extracted macro timed flat at the same corner
      - worst 0.9 ps
      - a model with 20 ps added to one setup table, and one with a hold arc
-       removed
+       removed. The first is now a planted fault
    * - ``check-abutment``
      - two slices abutted east to west, timed with the models alone at
        every corner, with slews and loads inside the models' limits
      - setup 353.7 ps, hold 104.6 ps at worst
      - a model with 700 ps added to one setup arc, one with a hold arc
-       removed, and one with a tightened slew limit
+       removed, and one with a tightened slew limit. A planted fault with
+       a longer hold arc covers it now
    * - ``xcheck``
      - four-state reset: no control output unknown after an 8-cycle reset
      - pass
@@ -78,7 +80,7 @@ of run r13 for the model.
 Planted faults
 --------------
 
-Eight of these damaged inputs are planted again on every full sign-off run,
+Eleven of these damaged inputs are planted again on every full sign-off run,
 as the sign-off configuration's faults, and each must make its check fail:
 
 * the RTL with ``n_credit`` one edge late, and with commands accepted in
@@ -89,11 +91,19 @@ as the sign-off configuration's faults, and each must make its check fail:
 * one leaf clock net with 200 times its resistance (``check-clock``);
 * positions 10 and 11 of chain 7 swapped in the chain report
   (``check-scan``);
-* ``e_fill_data[0]`` moved by 0.256 um at placement (``check-floorplan``).
+* ``e_fill_data[0]`` moved by 0.256 um at placement (``check-floorplan``);
+* the routed netlist with the port buffers of ``w_fill_data[0]`` driving an
+  AND gate input in place of their flop (``check-ports``);
+* the SS model with one setup table of ``w_cmd_valid`` 20 ps longer
+  (``check-views``);
+* the FF model with the hold arc of ``w_fill_data[281]``, the west input
+  with the least hold slack, 200 ps longer (``check-abutment``).
 
 The damage scripts and patches are in ``tests/faults/``. Make is told not to
-remake a damaged layout result from its inputs. The Liberty, abutment and
-port checks were shown to fail by hand only.
+remake a damaged layout result from its inputs. For the two model faults it
+is also told not to remake any model or the routed copy of the layout,
+because a change to the view scripts would otherwise rebuild the models over
+the damage.
 
 Bench checks
 ------------

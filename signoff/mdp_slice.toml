@@ -77,3 +77,30 @@ build = "python3 tests/faults/damage.py move_pin build/mdp_slice/3_place.def"
 command = "make -o build/mdp_slice/3_place.def check-floorplan"
 says = "1 differ"
 needs = ["build/mdp_slice/3_place.def"]
+
+[[fault]]
+name = "port_to_gate"
+build = "python3 tests/faults/damage.py port_to_gate build/mdp_slice/6_final.v"
+command = "make -o build/mdp_slice/6_final.v -o build/mdp_slice/reports/3_scan_chains.txt check-ports"
+says = "w_fill_data[0] reaches no flop"
+needs = ["build/mdp_slice/6_final.v"]
+
+# The view faults hold every model and the routed copy with -o, so that make
+# neither copies the layout again nor rebuilds a model from it after a change
+# to the view scripts. The stamps still hash the copy, the models and the
+# netlist.
+[[fault]]
+name = "late_setup_arc"
+build = "python3 tests/faults/damage.py late_setup build/views/mdp_slice_ss.lib"
+command = "make -o build/views/mdp_slice_ss.lib -o build/views/mdp_slice_tt.lib -o build/views/mdp_slice_ff.lib -o build/views/routed/6_final.odb check-views"
+says = "FAIL ss input setup w_cmd_valid"
+needs = ["build/views/mdp_slice_ss.lib", "build/views/mdp_slice_tt.lib", "build/views/mdp_slice_ff.lib",
+         "build/views/routed/6_final.odb", "build/views/routed/6_final.spef", "build/views/routed/6_final.v"]
+
+[[fault]]
+name = "long_hold_arc"
+build = "python3 tests/faults/damage.py long_hold build/views/mdp_slice_ff.lib"
+command = "make -o build/views/mdp_slice_ss.lib -o build/views/mdp_slice_tt.lib -o build/views/mdp_slice_ff.lib -o build/views/routed/6_final.odb check-abutment"
+says = "FAIL ff hold east/w_fill_data[281]"
+needs = ["build/views/mdp_slice_ss.lib", "build/views/mdp_slice_tt.lib", "build/views/mdp_slice_ff.lib",
+         "build/views/routed/6_final.odb", "build/views/routed/6_final.spef", "build/views/routed/6_final.v"]

@@ -45,8 +45,65 @@ def move_pin(text):
                   text, count=1, flags=re.S)
 
 
+# One west port's flop trades its data input with the A input of the first AND gate
+def port_to_gate(text):
+    net = "w_fill_data[0]"
+    for _ in range(8):
+        buffer = re.search(rf"^ (?:BUF|HB)\w* \S+ \(\.A\({re.escape(net)}\),\s+\.Y\((\S+)\)\);", text, re.M)
+        if not buffer:
+            break
+        net = buffer.group(1)
+    flop = re.search(rf"\.D\(({re.escape(net)})\)", text)
+    gate = re.search(r"^ AND2x2_ASAP7_75t_R \S+ \(\.A\((\S+)\),", text, re.M)
+    if net == "w_fill_data[0]" or not flop or not gate:
+        sys.exit("damage.py: no flop behind the port buffers of w_fill_data[0], or no AND gate")
+    gate_net = gate.group(1)
+    edits = sorted([(flop.start(1), flop.end(1), gate_net), (gate.start(1), gate.end(1), net)], reverse=True)
+    for start, end, replacement in edits:
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
+# Adds a time to every value of some tables of one constraint arc of one pin.
+# The shift is given in ps and converted to the model's own time unit.
+def shift_arc(text, pin, timing_type, tables, picoseconds):
+    unit = re.search(r'time_unit : "1(ps|ns)";', text)
+    if not unit:
+        sys.exit("damage.py: the model's time unit is neither 1ps nor 1ns")
+    shift = picoseconds if unit.group(1) == "ps" else picoseconds / 1000
+    start = text.find(f'pin("{pin}") {{')
+    next_pin = text.find("pin(", start + 1) if start >= 0 else -1
+    arc = text.find(f"timing_type : {timing_type};", start)
+    if start < 0 or arc < 0 or 0 <= next_pin < arc:
+        sys.exit(f"damage.py: no {timing_type} arc on pin {pin}")
+    ends = [end for end in (text.find("timing()", arc), next_pin) if end >= 0]
+    end = min(ends) if ends else len(text)
+
+    def move(numbers):
+        return re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?",
+                      lambda number: f"{round(float(number.group()) + shift, 4):g}", numbers)
+
+    pattern = rf"(\b(?:{'|'.join(tables)})\(\w*\) \{{\s*values\()(.*?)(\);)"
+    section, count = re.subn(pattern, lambda table: table.group(1) + move(table.group(2)) + table.group(3),
+                             text[arc:end], flags=re.S)
+    if count != len(tables):
+        sys.exit(f"damage.py: found {count} of the {len(tables)} tables of the {timing_type} arc on {pin}")
+    return text[:arc] + section + text[end:]
+
+
+# One setup table of w_cmd_valid 20 ps longer
+def late_setup(text):
+    return shift_arc(text, "w_cmd_valid", "setup_rising", ["rise_constraint"], 20)
+
+
+# The hold arc of w_fill_data[281], the tightest west input at FF, 200 ps longer
+def long_hold(text):
+    return shift_arc(text, "w_fill_data[281]", "hold_rising", ["rise_constraint", "fall_constraint"], 200)
+
+
 def main():
-    damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin}
+    damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin,
+               "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold}
     if len(sys.argv) != 3 or sys.argv[1] not in damages:
         sys.exit(f"usage: damage.py {'|'.join(damages)} FILE")
     kind, path = sys.argv[1:]
