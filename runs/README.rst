@@ -159,3 +159,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r14_faults.rst``
+   * - r15
+     - adfb662
+     - ``make signoff`` from a clean checkout under the final limits (cells 60,000, die area goal); SIGNOFF PASS with both goals
+     - +32.8
+     - 0
+     - +11.3
+     - 5
+     - 0
+     - 5,630
+     - ``r15_final_limits.rst``
