@@ -1,9 +1,14 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the slice. The slice is placed
-64 times: four abutted slices form one matrix unit, and each of the 16 core
-clusters has one unit.
+These notes are for the chip team that places the slice. The slice is a hard
+block of 164.214 x 82.080 um, placed 64 times: four abutted slices form one
+matrix unit, and each of the 16 core clusters has one unit. The figures below
+are read from the hand-off views of the routed layout and from the sign-off
+reports. Each table names its source, so that it can be read again after the
+layout changes. ``make handoff``
+writes the views into ``build/handoff/``, and ``make check-handoff`` reads them
+the way the chip does and prints what it finds.
 
 Abutment
 --------
@@ -11,9 +16,19 @@ Abutment
 Slices abut west to east with no gap. The west and east pins of a slice stand
 at identical offsets and on identical layers (M4 and M6), so slice k's east
 pins land on slice k+1's west pins and need no routing. A 1 um keep-out along
-both edges keeps standard cells apart, so neighbours meet only at pins and
-rails. Slice 0's west pins are driven by the unit controller and the cluster's
-L2 fill-return bus; slice 3's east pins drive the bus on towards the cores.
+both edges keeps standard cells apart, so neighbours meet only at pins and at
+the M1 and M2 rails, which run to both edges. Slice 0's west pins are driven
+by the unit controller and the cluster's L2 fill-return bus, and slice 3's
+east pins drive the bus on towards the cores.
+
+Tie slice 0's ``w_inst_idx`` to 0. Each slice registers the index and passes
+it on incremented, so the slices number themselves 0 to 3.
+
+The south edge has no pins, but the layout reaches 0.023 um below it: the
+bottom rails are centred on the edge and 16 M5 straps of the grid end
+0.023 um below it. The abstract therefore closes every layer down to
+y = -0.023 um. Nothing reaches past the west, east or north edges. Until the
+layout pulls these shapes in, keep at least 0.023 um free below the slice.
 
 Size
 ----
@@ -21,11 +36,9 @@ Size
 The die is 164.214 x 82.080 um (13,478.7 um2), frozen with the RTL. The
 slice holds about 30,000 standard cells at sixteen lanes (30,192 routed) and
 eight 64 x 64 two-port SRAMs. The plan's first estimate of about 50,000 cells
-was the estimate's error, not a cut in function; the chip's area budget for
-the 64 slices follows the die, not the cell count.
-
-Tie slice 0's ``w_inst_idx`` to 0. Each slice registers the index and passes
-it on incremented, so the slices number themselves 0 to 3.
+was the estimate's error, not a cut in function. The chip's area budget for
+the 64 slices follows the die, not the cell count, and the Liberty models
+give the die area as the cell area.
 
 Unit controller
 ---------------
@@ -33,39 +46,367 @@ Unit controller
 * Start with 8 credits after reset, count ``n_credit`` of slice 0 only, and
   send a command only while a credit is held. With a registered credit count
   the loop takes 5 cycles, so fewer than 5 credits lower the throughput
-  (interface, Credits).
+  (interface note, Credits).
 * Present slice k's operands k cycles after slice 0's, in the cycle in which
   the command reaches slice k's west register.
-* Returns on ``n_ext_*`` of slice k arrive k cycles after those of slice 0;
+* Returns on ``n_ext_*`` of slice k arrive k cycles after those of slice 0, so
   deskew them before assembling a 512-bit row.
 * Hold ``n_rst_n`` low for at least 8 cycles, with ``w_cmd_valid`` low, and
   give all four slices the same reset in the same cycle.
 
-Clock, reset and scan
----------------------
+Pins
+----
 
-``clk``, ``n_rst_n`` and ``n_scan_en`` enter on the north edge. The clock pin
-is in the middle of the north edge. Insertion delay from the pin to every sink
-is at most 350 ps and skew at most 80 ps at SS, so neighbouring instances
-balance without a chip-level correction beyond equal arrival at the pins.
+The pin table, ``mdp_slice_pins.csv`` in ``build/handoff/``, holds one row per
+port: direction, edge, layer, the offset of the pin's centre along its edge
+(from the die's lower left corner), the pin's width and depth, the port
+budgets of both modes from the locked limits (input delay for inputs, output
+delay for outputs, in ns from the mean clock arrival at the slice's
+registers), and the driver or load that the slice was closed against.
+``make check-handoff`` holds it equal to the netlist, the LEF and the limits.
 
-Scan runs at up to 250 MHz through sixteen chains from ``w_scan_in`` to
-``e_scan_out``. Abutted slices chain naturally from west to east, so a unit
-has sixteen chains four slices long.
+.. list-table:: Pins by edge and layer (pin table)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - pin width x depth (um)
+     - ports
+   * - north
+     - M3
+     - 387
+     - 0.018 x 0.400
+     - half of ``n_op_data`` and ``n_ext_data``, ``n_scan_en``, ``n_ext_valid``,
+       one bit of ``n_credit``
+   * - north
+     - M5
+     - 388
+     - 0.024 x 0.400
+     - the other halves, ``clk``, ``n_rst_n``, ``n_op_valid``
+   * - west
+     - M4, M6
+     - 187, 185
+     - 0.024 x 0.400, 0.032 x 0.400
+     - 372 inputs: fill, command, index and scan
+   * - east
+     - M4, M6
+     - 187, 185
+     - 0.024 x 0.400, 0.032 x 0.400
+     - 372 outputs, each at the offset and layer of its west twin
+   * - south
+     -
+     - 0
+     -
+     -
+
+Along the west and east edges the fill bus (valid and 288 data bits) runs
+from 1.07 to 26.94 um, the command stream from 40.14 to 55.55 um, the
+instance index at 55.76 and 56.03 um and the sixteen scan chains from 56.27
+to 59.87 um. On the north edge the reset, scan enable, operand valid, extract
+valid and credit pins stand at the west end (2.1 to 3.1 um), ``clk`` in the
+middle (82.092 um), and each lane's operand and extract pins over its column.
+
+Port timing
+-----------
+
+The Liberty models give every port a check or an arc against ``clk``. Setup
+and hold carry the slice's derates (5% on cells and nets, 10% on the SRAMs),
+and clock-to-output does not, so the chip derates the models as it derates
+its own cells. The models leave the scan enable free, so they hold the
+functional and the shift paths alike, and one model serves both modes.
+
+The tables below read the models at a 20 ps transition on ``clk`` and on the
+data pins, with the limits' loads (3 fF on east outputs, 10 fF on north
+outputs). Each figure is the worst over the bits of the group and over rising
+and falling data, in ps, relative to the rising edge at the ``clk`` pin.
+
+.. list-table:: Inputs, setup / hold (Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - ``n_op_data``
+     - 40 / 99
+     - 9 / 80
+     - -2 / 70
+   * - ``n_op_valid``
+     - 194 / 113
+     - 127 / 83
+     - 96 / 68
+   * - ``n_rst_n``
+     - 6 / 66
+     - -8 / 59
+     - -14 / 55
+   * - ``n_scan_en``
+     - 157 / 103
+     - 119 / 74
+     - 99 / 58
+   * - ``w_cmd_valid``
+     - -7 / 77
+     - -15 / 65
+     - -21 / 60
+   * - ``w_cmd_data``
+     - 15 / 118
+     - -2 / 86
+     - -8 / 69
+   * - ``w_inst_idx``
+     - 0 / 83
+     - -17 / 71
+     - -18 / 63
+   * - ``w_fill_valid``
+     - 7 / 82
+     - -8 / 65
+     - -13 / 58
+   * - ``w_fill_data``
+     - 26 / 136
+     - 4 / 92
+     - -4 / 70
+   * - ``w_scan_in``
+     - 4 / 84
+     - -11 / 71
+     - -16 / 65
+
+.. list-table:: Outputs, clock to output, fastest to slowest (Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - ``n_ext_valid``
+     - 337 to 358
+     - 241 to 253
+     - 184 to 193
+   * - ``n_ext_data``
+     - 311 to 457
+     - 224 to 316
+     - 174 to 237
+   * - ``n_credit``
+     - 315 to 357
+     - 225 to 253
+     - 173 to 193
+   * - ``e_cmd_valid``
+     - 388 to 418
+     - 279 to 299
+     - 217 to 231
+   * - ``e_cmd_data``
+     - 377 to 492
+     - 266 to 344
+     - 200 to 268
+   * - ``e_inst_idx``
+     - 417 to 492
+     - 298 to 339
+     - 230 to 253
+   * - ``e_fill_valid``
+     - 432 to 457
+     - 299 to 312
+     - 222 to 231
+   * - ``e_fill_data``
+     - 355 to 526
+     - 252 to 357
+     - 191 to 264
+   * - ``e_scan_out``
+     - 393 to 517
+     - 277 to 351
+     - 212 to 260
+
+Hold times reach 136 ps at SS because a west input meets its flop through a
+port buffer and a wire, while the clock reaches the flops 140 to 209 ps after
+the pin. The unit controller and the fill bus must keep ``w_*`` stable that
+long after the edge at slice 0's ``clk`` pin. Between abutted slices this is
+met by the neighbour's clock-to-output, as below.
+
+Two abutted slices, timed east to west with the models alone and one clock
+arriving at both ``clk`` pins (``make check-abutment``), leave these margins
+in ``func``:
+
+.. list-table:: Abutted slices, worst of 372 bits (check-abutment, ps)
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+   * - SS
+     - 353.7
+     - 199.1
+   * - TT
+     - 545.7
+     - 145.5
+   * - FF
+     - 648.2
+     - 104.6
+
+In ``shift`` the period is 4.0 ns instead of 941 ps, so every setup margin
+grows by 3,059 ps and the hold margins stay as they are.
+
+Clock
+-----
+
+``clk`` enters on M5 in the middle of the north edge (offset 82.092 um). Its
+pin load is 3.24 fF at SS, 3.33 fF at TT and 3.47 fF at FF (Liberty models),
+and the slice was closed with a BUFx8 driving it.
+
+.. list-table:: Insertion delay from the ``clk`` pin, earliest to latest sink (ps)
+   :header-rows: 1
+
+   * - source
+     - SS
+     - TT
+     - FF
+   * - Liberty models, clock tree paths at a 20 ps transition
+     - 140 to 209
+     - 103 to 156
+     - 82 to 126
+   * - clock tree report of the routed layout, derates counted, SRAM clock
+       pins included
+     - 134.2 to 211.9 (skew 77.7)
+     -
+     -
+
+The earliest sink is an SRAM clock pin (clock tree report). The chip
+balances the four ``clk`` pins of a unit to one arrival, as the abutment check
+assumes. What it cannot balance comes out of the margins above: a ``clk`` pin
+that is later than its west neighbour's eats the hold margin (104.6 ps at
+FF), and one that is earlier eats the setup margin (353.7 ps at SS in
+``func``). The skew between neighbouring ``clk`` pins and the chip's own
+clock uncertainty must together stay within these margins.
+
+Between units nothing needs to match, since no path runs from one unit's
+slices to another's. Each unit's west, east and north ports meet the chip's
+own logic and are timed with the models against the chip's clock at that
+unit.
+
+Reset
+-----
+
+``n_rst_n`` is active low and registered at the north port. The unit
+controller holds it low for at least 8 cycles, so that the instance index
+(two stages a slice) and the pass-through valids (one stage a slice) settle
+across the unit.
+
+The first edge in reset is the edge after the one that first samples
+``n_rst_n`` low. It discards every command in the queue and the pipeline, and
+returns the configuration registers, the stall counter, ``n_credit`` and
+``n_ext_valid`` to their reset values. The accumulator array has no reset and
+keeps its rows, except that the group due at that edge is still written. The
+pass-through ports and the instance index keep running in reset, so a unit
+reset does not disturb fill traffic to the cores.
+
+A command presented at the first edge that samples ``n_rst_n`` high again is
+accepted like any other. The unit controller starts again with 8 credits and
+counts ``n_credit`` of slice 0 from that cycle on. The interface note's Reset
+section gives the edge-by-edge rules.
+
+Scan
+----
+
+Sixteen chains run from ``w_scan_in[c]`` to ``e_scan_out[c]`` of each slice.
+Abutted slices chain naturally from west to east, so a unit has sixteen chains
+that enter at slice 0 and leave at slice 3. ``n_scan_en`` high shifts every
+flop on ``clk``, and shift runs at up to 250 MHz (4.0 ns, the ``shift`` mode).
+Functional operation needs ``n_scan_en`` low.
+
+.. list-table:: Chain lengths (chain report of the routed layout)
+   :header-rows: 1
+
+   * - chains
+     - flops a slice
+     - flops a unit
+     - bit at ``e_scan_out`` of one slice
+   * - 0 to 2
+     - 428
+     - 1,712
+     - true
+   * - 3 to 15
+     - 427
+     - 1,708
+     - inverted
+
+Every scan flop inverts, so a chain of odd length delivers the shifted bit
+inverted. Over a unit of four slices every chain has an even length and
+delivers it true. Loading a unit takes 1,712 shift cycles (6.85 us at
+250 MHz).
 
 Power
 -----
 
-The slice's supplies are M7 straps, brought out as block pins, which the
-chip's M8 grid meets. M8 and M9 are left free over the slice. The chip's grid
-and the slice share the static IR-drop budget; the slice's own share is set
-in the specification's power section, with 1.5 mW counted per SRAM.
+The slice's supplies are full-height M7 straps, brought out as block pins,
+which the chip's M8 grid meets. The rails' ends at the west and east edges
+join the neighbour's rails by abutment and are not pins of the abstract.
+
+.. list-table:: Supply pins (LEF)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width (um)
+     - pitch (um)
+     - first strap's left edge (um)
+   * - VSS
+     - 15
+     - 0.544
+     - 10.8
+     - 6.154
+   * - VDD
+     - 15
+     - 0.544
+     - 10.8
+     - 11.554
+
+The nets alternate every 5.4 um. At TT on the bench workload the slice draws
+87.5 mW (SRAMs 58.9 mW, with 1.5 mW counted for each), which at 0.70 V is
+125 mA into VDD and out of VSS, or about 8 mA a strap if the straps share it
+evenly. Leakage is 1.30 mW at SS, 1.07 mW at TT and 1.05 mW at FF (Liberty
+models), of which the SRAMs' typical view gives 1.03 mW at every corner.
+
+The slice's own static drop from the M7 pins is 8.3 mV on VDD (1.18%) and
+9.1 mV on VSS (1.30%), 39% and 43% of its 3% budget (21 mV at 0.70 V). The
+drop of the chip's grid down to the M7 pins adds to it, so the chip's M8 and
+M9 grid must leave the slice its 3%.
+
+Power and current come from the sign-off report of this routed layout (the
+figures with power in their names, the same as run r11's), and the drop per
+rail from the same run's static IR analysis.
+
+Above the slice
+---------------
+
+M8 and M9 are free over the whole slice. The abstract has no shape on them,
+and the routed layout has no wire there. The abstract closes M1 to M7 over the
+whole outline, so the chip routes over the slice on M8 and M9 only and
+reaches the supplies through M7 to M8 vias onto the straps. Every signal pin
+lies on the die edge and is reached from outside the outline.
+
+SRAM views
+----------
+
+The kit gives the SRAM a typical Liberty view only, which the slice uses at
+every corner with a 10% derate. These figures rest on it and are estimates:
+
+* every internal slack through the SRAMs, at every corner;
+* the earliest clock sink and so the lower end of the insertion delay, since
+  it is an SRAM clock pin;
+* the SRAM power (58.9 of 87.5 mW), and with it the current per net and the
+  static drop;
+* the leakage at every corner, of which 1.03 mW is the SRAMs' typical figure.
+
+The west and east ports meet flops only, through port buffers (the port
+structure check), so their arcs do not pass through an SRAM.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the GDS, the abstract LEF, Liberty models at SS, TT
 and FF, the netlist, the SPEF, the SDC of each mode and the pin table. The
-Liberty models are written one corner per session, from constraints without a
-driving cell on the clock, so that their arcs match the extracted macro. Two
-abutted slices are timed east to west with these models at every corner.
+Liberty models are written one corner per session, from constraints without
+a driving cell on the clock, so that their arcs match the extracted macro.
+The SDC of each mode is written out flat, sources no other file, and
+references the register nearest the mean clock arrival of this layout. The
+LEF, the models, the SDC and the pin table begin with one comment line that
+says they are generated, and hold nothing that depends on the machine or the
+build folder, so two builds of one layout give equal files. ``make
+check-handoff`` reads them against the routed DEF, the netlist and the locked
+limits.

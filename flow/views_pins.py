@@ -1,8 +1,48 @@
 import csv
+import fnmatch
 import re
 import sys
+import tomllib
 
-def_file, table_file = sys.argv[1:3]
+def_file, limits_file, table_file = sys.argv[1:4]
+modes = ("func", "shift")
+
+# PORT BUDGETS
+with open(limits_file, "rb") as handle:
+    timing = tomllib.load(handle)["timing"]
+periods = {}
+for clock in timing["clock"]:
+    for mode in clock.get("modes", modes):
+        periods[mode] = clock["period_ns"]
+if set(periods) != set(modes):
+    sys.exit(f"{limits_file}: no clock period for {', '.join(sorted(set(modes) - set(periods)))}")
+
+
+def budget(name, direction, mode):
+    # Delays stand in ns or as a share of the mode's period, as {min, max}.
+    kind = "input" if direction == "input" else "output"
+    found = []
+    for entry in timing["port"]:
+        if mode not in entry.get("modes", modes) or not fnmatch.fnmatchcase(name.split("[")[0], entry["name"]):
+            continue
+        if f"{kind}_ns" in entry:
+            found.append(tuple(entry[f"{kind}_ns"]))
+        elif f"{kind}_pct" in entry:
+            found.append(tuple(value / 100 * periods[mode] for value in entry[f"{kind}_pct"]))
+    if len(found) > 1:
+        sys.exit(f"port {name} has {len(found)} {kind} budgets in {mode}")
+    return found[0] if found else None
+
+
+def environment(name, key):
+    values = {entry[key] for entry in timing["port"]
+              if key in entry and fnmatch.fnmatchcase(name.split("[")[0], entry["name"])}
+    if len(values) > 1:
+        sys.exit(f"port {name} has {len(values)} values of {key}")
+    return values.pop() if values else None
+
+
+# ROUTED PINS
 with open(def_file) as handle:
     text = handle.read()
 
@@ -11,7 +51,6 @@ x0, y0, x1, y1 = (int(value) for value in re.search(
     r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
 section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL).group(1)
 
-# PINS
 rows = []
 for statement in section.split(";"):
     statement = " ".join(statement.split())
@@ -30,24 +69,36 @@ for statement in section.split(";"):
     x, y = int(place.group(1)), int(place.group(2))
     left, right, bottom, top = x + left, x + right, y + bottom, y + top
     if left <= x0:
-        edge, along = "west", y
+        edge, along, width, depth = "west", (bottom + top) / 2, top - bottom, right - left
     elif right >= x1:
-        edge, along = "east", y
+        edge, along, width, depth = "east", (bottom + top) / 2, top - bottom, right - left
     elif top >= y1:
-        edge, along = "north", x
+        edge, along, width, depth = "north", (left + right) / 2, right - left, top - bottom
     elif bottom <= y0:
-        edge, along = "south", x
+        edge, along, width, depth = "south", (left + right) / 2, right - left, top - bottom
     else:
         sys.exit(f"pin {name} is off the die edge")
-    rows.append((edge, along, name, direction, layer, (left + right) / 2 / dbu, (bottom + top) / 2 / dbu))
+    rows.append((edge, along, name, direction, layer, width, depth))
 
 # TABLE
 # Ordered by edge, then along it from west to east or from south to north.
+# Offsets run along the edge from the die's lower left corner. Budgets are
+# input delays for inputs and output delays for outputs.
 order = {"north": 0, "west": 1, "east": 2, "south": 3}
 rows.sort(key=lambda row: (order[row[0]], row[1], row[2]))
+columns = ["port", "direction", "edge", "layer", "offset_um", "width_um", "depth_um"]
+columns += [f"{mode}_{bound}_ns" for mode in modes for bound in ("min", "max")]
+columns += ["driver", "load_ff"]
 with open(table_file, "w", newline="") as handle:
-    writer = csv.writer(handle)
-    writer.writerow(["port", "direction", "edge", "layer", "x_um", "y_um"])
-    for edge, along, name, direction, layer, x, y in rows:
-        writer.writerow([name, direction, edge, layer, f"{x:.3f}", f"{y:.3f}"])
+    writer = csv.writer(handle, lineterminator="\n")
+    writer.writerow(columns)
+    for edge, along, name, direction, layer, width, depth in rows:
+        row = [name, direction, edge, layer, f"{along / dbu:.3f}", f"{width / dbu:.3f}", f"{depth / dbu:.3f}"]
+        for mode in modes:
+            delays = budget(name, direction, mode)
+            row += ["", ""] if delays is None else [f"{value:.3f}" for value in delays]
+        driver = environment(name, "driver") if direction == "input" else None
+        load = environment(name, "load_ff") if direction == "output" else None
+        row += [driver or "", "" if load is None else f"{load:g}"]
+        writer.writerow(row)
 print(f"{len(rows)} pins in {table_file}")
