@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 # SRAM CLOCKS OFF THE TREE
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers, so they join the register tree afterwards.
+# No path needs them early: at SS the read data reach the addend registers
+# with over 500 ps to spare and the address and write data reach the SRAMs
+# with over 200 ps, and hold into the SRAMs is repaired below. They are
+# therefore hung at the middle of the register arrivals.
 set srams [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set inst
@@ -29,9 +33,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [register_clock_middle]
 set hung [open $reports/4_sram_clocks.txt w]
-puts $hung [format "# register clock middle %.1f ps; SRAM, feed net, arrival in ps" $target]
+puts $hung [format "# register clock middle %.1f ps; SRAM, feed net, buffer, arrival in ps" $target]
 foreach inst $srams {
-  puts $hung [hang_macro_clock $inst $sram_clock_buffer $target]
+  puts $hung [hang_macro_clock $inst $sram_clock_buffers $target]
 }
 close $hung
 global_connect

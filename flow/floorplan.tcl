@@ -52,17 +52,18 @@ proc outline_height {area aspect keepout margin} {
   return [expr {($b + sqrt($b * $b - 4 * $aspect * (2 * $keepout * $margin - $area))) / (2 * $aspect)}]
 }
 set logic_area [expr {$cell_area + $sram_area}]
-set height [outline_height [expr {$logic_area / $core_utilization}] $core_aspect $edge_keepout $north_margin]
-set rows [expr {int(ceil(($height - $north_margin) * $dbu / $row_height / 2.0)) * 2}]
+set margins [expr {$north_margin + $south_margin}]
+set height [outline_height [expr {$logic_area / $core_utilization}] $core_aspect $edge_keepout $margins]
+set rows [expr {int(ceil(($height - $margins) * $dbu / $row_height / 2.0)) * 2}]
 # Every row piece gets an end cap at both ends, and SRAMs cut the rows beside them.
 set sram_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] isBlock}] 1]]
 set sram_rows [expr {int(ceil(([[$db findMaster $sram_master] getHeight] + $sram_halo * $dbu) / $row_height))}]
 set tap_count [expr {$rows * (2 + int(ceil($core_aspect * $height / (2.0 * $tap_distance)))) + 2 * $sram_count * $sram_rows}]
 set core_area [expr {($logic_area + $tap_count * $tap_area) / $core_utilization}]
-set height [outline_height $core_area $core_aspect $edge_keepout $north_margin]
-set rows [expr {int(round(($height - $north_margin) * $dbu / $row_height / 2.0)) * 2}]
+set height [outline_height $core_area $core_aspect $edge_keepout $margins]
+set rows [expr {int(round(($height - $margins) * $dbu / $row_height / 2.0)) * 2}]
 set derived_height [expr {$rows * $row_height / double($dbu)}]
-set sites [expr {int(round(($core_aspect * ($derived_height + $north_margin) - 2 * $edge_keepout) * $dbu / $site_width))}]
+set sites [expr {int(round(($core_aspect * ($derived_height + $margins) - 2 * $edge_keepout) * $dbu / $site_width))}]
 set derived_width [expr {$sites * $site_width / double($dbu)}]
 if {$core_width eq ""} {
   set core_width $derived_width
@@ -71,7 +72,7 @@ if {$core_width eq ""} {
 # Rows start on the site grid, so the core sits a whole number of sites in.
 set core_inset [expr {ceil($edge_keepout * $dbu / $site_width) * $site_width / double($dbu)}]
 set die_width [expr {$core_width + 2 * $core_inset}]
-set die_height [expr {$core_height + $north_margin}]
+set die_height [expr {$core_height + $margins}]
 set outline [open $reports/2_outline.txt w]
 puts $outline [format "cells %d (%d flops at scan size) %.1f um2" [llength [$block getInsts]] $flop_count $cell_area]
 puts $outline [format "srams %.1f um2" $sram_area]
@@ -82,7 +83,7 @@ puts $outline [format "used core %.3f x %.3f um, die %.3f x %.3f um" $core_width
 close $outline
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_inset 0 [expr {$core_inset + $core_width}] $core_height]
+  -core_area [list $core_inset $south_margin [expr {$core_inset + $core_width}] [expr {$south_margin + $core_height}]]
 
 # TRACKS
 foreach {layer x_offset x_pitch y_offset y_pitch} $tracks {
@@ -119,9 +120,9 @@ foreach pair $sram_pairs {
   foreach inst $srams {
     if {![regexp $sram_name_regex [plain_name $inst] -> bank inst_half] || $inst_half ne $half} continue
     if {$bank == $west_bank} {
-      place_macro -macro_name [$inst getName] -location [list $west_x 0] -orientation MY -exact
+      place_macro -macro_name [$inst getName] -location [list $west_x $south_margin] -orientation MY -exact
     } elseif {$bank == $east_bank} {
-      place_macro -macro_name [$inst getName] -location [list $east_x 0] -orientation R0 -exact
+      place_macro -macro_name [$inst getName] -location [list $east_x $south_margin] -orientation R0 -exact
     } else {
       continue
     }

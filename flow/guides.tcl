@@ -65,7 +65,7 @@ set free [concat $free [dict get $members channel]]
 
 # BOXES
 set report [open $reports/2_guides.txt w]
-set top [expr {$core_height - $guide_gap}]
+set top [expr {$south_margin + $core_height - $guide_gap}]
 set left $core_inset
 set right [expr {$core_inset + $core_width}]
 for {set column 0} {$column < $column_count} {incr column} {

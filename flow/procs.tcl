@@ -337,9 +337,9 @@ proc register_clock_middle {} {
 
 # A macro's clock pins get a buffer of their own beside them. It is fed from
 # the net ahead of one of the nearest leaf buffers of the ungated tree, or from
-# the net ahead of that, whichever brings the pins nearest to the middle of
-# the register arrivals.
-proc hang_macro_clock {macro master target} {
+# the net ahead of that, and its size is one of a list. The feed and size that
+# bring the pins nearest to the middle of the register arrivals are kept.
+proc hang_macro_clock {macro masters target} {
   set block [ord::get_db_block]
   lassign [[$macro findITerm [lindex $::sram_clock_pins 0]] getAvgXY] found x y
   if {!$found} { lassign [$macro getLocation] x y }
@@ -367,7 +367,8 @@ proc hang_macro_clock {macro master target} {
   if {$feeds eq ""} { error "no leaf buffer of the ungated tree for [$macro getName]" }
 
   set name "[string map {\\ {} . _ [ _ ] _} [$macro getName]]_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+  set db [ord::get_db]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $masters 0]] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm Y] connect $net
   foreach pin $::sram_clock_pins { [$macro findITerm $pin] connect $net }
@@ -377,13 +378,18 @@ proc hang_macro_clock {macro master target} {
   set best {}
   foreach feed $feeds {
     [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
-    set gap [expr {abs([clock_arrival $pin] - $target)}]
-    if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $feed] }
+    foreach master $masters {
+      $buffer swapMaster [$db findMaster $master]
+      estimate_parasitics -placement
+      set gap [expr {abs([clock_arrival $pin] - $target)}]
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $feed $master] }
+    }
   }
-  [$buffer findITerm A] connect [lindex $best 1]
+  lassign $best gap feed master
+  [$buffer findITerm A] connect $feed
+  $buffer swapMaster [$db findMaster $master]
   estimate_parasitics -placement
-  return [format "%s %s %.1f" [$macro getName] [[lindex $best 1] getName] [clock_arrival $pin]]
+  return [format "%s %s %s %.1f" [$macro getName] [$feed getName] $master [clock_arrival $pin]]
 }
 
 proc buffer_input_net {inst} {

@@ -21,10 +21,12 @@ set rc_script $platform/setRC.tcl
 set rcx_rules $platform/rcx_patterns.rules
 set klayout_tech $platform/KLayout/asap7.lyt
 set site asap7sc7p5t
+# The M4 tracks start where the SRAMs' M4 pins fall, with the SRAMs on the
+# core's south edge.
 set tracks {
   M1 0.009 0.036 0.009 0.036
   M3 0.009 0.036 0.009 0.036
-  M4 0.009 0.036 0.012 0.048
+  M4 0.009 0.036 0.042 0.048
   M5 0.012 0.048 0.012 0.048
   M6 0.012 0.048 0.016 0.064
   M7 0.016 0.064 0.016 0.064
@@ -38,15 +40,19 @@ set thread_count 4
 
 # FLOORPLAN
 # The outline is frozen with the RTL: the core below was derived from the
-# netlist at 53%, and the floorplan still reports what it would derive now.
+# netlist at 53%, less the row since given to the south margin, and the
+# floorplan still reports what it would derive now.
 set core_utilization 0.53
 set core_aspect 2.0
 set core_width 162.162
-set core_height 81.540
+set core_height 81.270
 set edge_keepout 1.0
 # Two rows stay free under the north pins, so that the M5 straps reach the
 # top rails clear of the pins.
 set north_margin 0.54
+# One row stays free above the south edge, so that the bottom rail, centred
+# on the core's edge, lies inside the die. The SRAMs stand on the core's edge.
+set south_margin 0.27
 set column_count 4
 
 # SRAMS
@@ -144,7 +150,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 set sram_clock_pins {rclk wclk}
-set sram_clock_buffer BUFx12_ASAP7_75t_L
+# Each SRAM's clock buffer is sized from this list to bring its clock pins to
+# the middle of the register arrivals. Behind the two 25 fF clock pins, BUFx8
+# adds about 10 ps to BUFx12 and BUFx4 over 40 ps, so the list stops at x6f.
+set sram_clock_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_clock_candidates 4
 set hold_margin 10
 
@@ -162,7 +171,9 @@ set gds_allow_empty {^fakeregfile_}
 # aims above zero because flat timing of abutted slices reads hold inside a
 # block a few ps worse than the block alone, and route-stage repair, which
 # works on estimated wires, left only about 5 ps.
-set eco_setup_target 0
+# Setup aims at 25 ps, because the SRAM clocks at the register middle left
+# the routed layout about 14 ps on this timer and sign-off should keep 20.
+set eco_setup_target 25
 set eco_hold_target 12
 foreach name {eco_setup_target eco_hold_target} {
   if {[info exists ::env([string toupper $name])]} { set $name $::env([string toupper $name]) }
