@@ -28,6 +28,21 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
+# HAND-OFF VIEWS
+# The committed abstract, models and pin table must equal the ones that
+# make handoff has just written.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "build/views/*.csv"
+
 # FAULTS
 # Damaged RTL, model and benches for the testbench and the reset check, and
 # damaged layout results for the project's own checks. Make is told not to
@@ -104,3 +119,11 @@ command = "make -o build/views/mdp_slice_ss.lib -o build/views/mdp_slice_tt.lib 
 says = "FAIL ff hold east/w_fill_data[281]"
 needs = ["build/views/mdp_slice_ss.lib", "build/views/mdp_slice_tt.lib", "build/views/mdp_slice_ff.lib",
          "build/views/routed/6_final.odb", "build/views/routed/6_final.spef", "build/views/routed/6_final.v"]
+
+[[fault]]
+name = "moved_east_pin_lef"
+build = "python3 tests/faults/damage.py move_lef_pin build/views/mdp_slice.lef"
+command = "make -o build/views/mdp_slice.lef -o build/views/mdp_slice_ss.lib -o build/views/mdp_slice_tt.lib -o build/views/mdp_slice_ff.lib -o build/views/mdp_slice_func.sdc -o build/views/mdp_slice_shift.sdc -o build/views/mdp_slice_pins.csv -o build/views/routed/6_final.v -o build/mdp_slice/6_final.def check-handoff"
+says = "1 differ in offset or layer"
+needs = ["build/views/mdp_slice.lef", "build/views/mdp_slice_ss.lib", "build/views/mdp_slice_tt.lib", "build/views/mdp_slice_ff.lib",
+         "build/views/routed/6_final.v", "build/mdp_slice/6_final.def"]

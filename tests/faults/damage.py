@@ -101,9 +101,17 @@ def long_hold(text):
     return shift_arc(text, "w_fill_data[281]", "hold_rising", ["rise_constraint", "fall_constraint"], 200)
 
 
+# One east pin of the abstract moves up by a quarter of a micron
+def move_lef_pin(text):
+    pattern = r"(PIN e_fill_data\[0\]\n(?:.*\n)*?\s+RECT +\S+ )(\S+)( \S+ )(\S+)"
+    return re.sub(pattern, lambda pin: f"{pin.group(1)}{float(pin.group(2)) + 0.256:.3f}{pin.group(3)}"
+                  f"{float(pin.group(4)) + 0.256:.3f}", text, count=1)
+
+
 def main():
     damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin,
-               "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold}
+               "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold,
+               "move_lef_pin": move_lef_pin}
     if len(sys.argv) != 3 or sys.argv[1] not in damages:
         sys.exit(f"usage: damage.py {'|'.join(damages)} FILE")
     kind, path = sys.argv[1:]
