@@ -65,6 +65,22 @@ of run r13 for the model.
      - a model with 700 ps added to one setup arc, one with a hold arc
        removed, and one with a tightened slew limit. A planted fault with
        a longer hold arc covers it now
+   * - ``check-handoff``
+     - the views as the chip reads them. LEF: a block of the die's size,
+       every signal pin on the side, layer and offset of the routed DEF,
+       west and east twins identical, none south, supplies on M7 only,
+       obstructions on M1 to M7 that leave each pin reachable, nothing on M8
+       or M9. Liberty at each corner: one clock pin, setup and hold on every
+       input, clock-to-output on every output, capacitances, the die's area,
+       leakage, the same pins and arcs at all three corners. SDC of each
+       mode: self-contained, no machine path, the locked period and
+       budgets. Pin table: every port once, agreeing with the LEF and the
+       limits
+     - 59 items pass
+     - a LEF with ``e_fill_data[0]`` moved by 0.256 um (a planted fault), a
+       model with a hold arc removed, an SDC with a ``source`` line, a pin
+       table with a row missing, an M8 shape, a north obstruction that shuts
+       388 pins in, and a cut-off LEF
    * - ``xcheck``
      - four-state reset: no control output unknown after an 8-cycle reset
      - pass
@@ -80,7 +96,7 @@ of run r13 for the model.
 Planted faults
 --------------
 
-Eleven of these damaged inputs are planted again on every full sign-off run,
+Twelve of these damaged inputs are planted again on every full sign-off run,
 as the sign-off configuration's faults, and each must make its check fail:
 
 * the RTL with ``n_credit`` one edge late, and with commands accepted in
@@ -97,13 +113,26 @@ as the sign-off configuration's faults, and each must make its check fail:
 * the SS model with one setup table of ``w_cmd_valid`` 20 ps longer
   (``check-views``);
 * the FF model with the hold arc of ``w_fill_data[281]``, the west input
-  with the least hold slack, 200 ps longer (``check-abutment``).
+  with the least hold slack, 200 ps longer (``check-abutment``);
+* the abstract LEF with ``e_fill_data[0]`` moved up by 0.256 um
+  (``check-handoff``).
 
 The damage scripts and patches are in ``tests/faults/``. Make is told not to
 remake a damaged layout result from its inputs. For the two model faults it
 is also told not to remake any model or the routed copy of the layout,
 because a change to the view scripts would otherwise rebuild the models over
 the damage.
+
+Scan output
+-----------
+
+The testbench does not check ``e_scan_out``. The RTL ties it low, because
+the chains exist only in the netlist, where the scan flops are swapped in
+after the floorplan and stitched after placement. ``check-scan`` shifts all
+sixteen chains of the routed netlist from ``w_scan_in`` to ``e_scan_out``
+instead. The sign-off configuration lists the scan outputs as ports
+inserted at layout, with ``n_scan_en`` held at 0 where the netlist is
+compared with the RTL.
 
 Bench checks
 ------------

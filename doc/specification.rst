@@ -194,6 +194,15 @@ Valids, tags, counters and configuration run on the ungated clock. A gated
 register that holds state across cycles also has a load enable in its D path,
 so that an override, which forces its gate open, never changes function.
 
+The SRAM clock pins join the register tree after it is built. Each SRAM gets
+a buffer of its own beside its clock pins, fed from a branch near it and sized
+so that the pins see the middle of the register arrivals. No path needs the
+SRAMs clocked earlier or later. At SS the read data reach the addend registers
+with more than 500 ps to spare, and the address and write data reach the
+SRAMs with more than 200 ps. Hold into the SRAMs (50 ps in the SRAM's view) is
+the one check that an early SRAM clock eases, and the tree stage repairs it
+like any other, with about 18 ps left at FF.
+
 The reset ``n_rst_n`` is registered at the north port and goes to the control
 registers only. Datapath registers and SRAMs have no reset. It must last at
 least 8 cycles, so that the instance index (two stages per slice) and the
@@ -287,8 +296,10 @@ size:
 With the north edge twice the height, including the 1 um keep-outs on the
 west and east, this gives a die of 164.214 x 82.080 um. Two rows (0.54 um)
 under the north pins hold no cells, so that the M5 straps reach the top rails
-clear of the pins; the core is 162.162 x 81.540 um (302 rows of 3,003 sites).
-The outline was frozen with the RTL and stands in the floorplan settings.
+clear of the pins. One row (0.27 um) above the south edge holds none either,
+so that the bottom rail, centred on the core's edge, stays inside the die; the
+core is 162.162 x 81.270 um (301 rows of 3,003 sites). The outline was frozen
+with the RTL and stands in the floorplan settings.
 
 Data flows from north to south in four columns, one for each 32-bit lane j,
 west to east. Column j holds lane j's 160 operand pins and 32 extract pins on
@@ -297,7 +308,7 @@ the north edge, the operand registers under them, the four dot-product lanes
 queue, issue and configuration logic sits in a strip at the west, next to the
 command pins.
 
-The eight SRAMs stand upright along the south edge in four pairs. The low
+The eight SRAMs stand upright on the core's south edge in four pairs. The low
 halves (lanes 0 and 1) sit under columns 0 and 1 and the high halves under
 columns 2 and 3. In each pair one SRAM is mirrored, so that both face a
 17.28 um channel that holds the accumulators of their banks. The write
@@ -357,7 +368,8 @@ Power grid
      - straps and block supply pins, alternating nets
      - 0.544, 10.8
 
-Pitches count both nets, so each net has an M7 strap every 21.6 um. The
+Each pitch is that of one net, and the VDD and VSS straps of a layer
+alternate half a pitch apart, so each net has an M7 strap every 10.8 um. The
 densities come from the drop budget. At the typical corner the block draws
 about 87 mW, of which the eight SRAMs take 59 mW (their Liberty power plus
 1.5 mW each), so the SRAM row carries about four times the current density of
