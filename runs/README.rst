@@ -169,3 +169,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r15_final_limits.rst``
+   * - r16
+     - 8e2fd3c
+     - sign-off with ``--record`` after the SRAM clocks moved to the register middle (skew 61.8 ps) and the core left a row at the south edge; SIGNOFF PASS, views held, 12 faults caught
+     - +31.5
+     - 0
+     - +12.5
+     - 2
+     - 0
+     - 5,630
+     - ``r16_skew_and_south_edge.rst``

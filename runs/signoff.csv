@@ -1,15 +1,15 @@
 name,figure,value
 mdp_slice,bench_cycles,4353
 mdp_slice,bench_groups_per_kcycle,1000
-mdp_slice,cell_area_um2,5630.18
-mdp_slice,core_area_um2,13222.7
+mdp_slice,cell_area_um2,5630.02
+mdp_slice,core_area_um2,13178.9
 mdp_slice,die_area_um2,13478.7
 mdp_slice,excepted_endpoints,0
 mdp_slice,exceptions,2
-mdp_slice,hold_slack_ns,0.011342
+mdp_slice,hold_slack_ns,0.012458
 mdp_slice,period_ns,0.941
-mdp_slice,power_mw,87.5228
-mdp_slice,setup_slack_ns,0.0328
+mdp_slice,power_mw,87.545
+mdp_slice,setup_slack_ns,0.031549
 mdp_slice,synth_cells,30192
 mdp_slice,timed_endpoints,29826
-mdp_slice,wire_length_um,279808
+mdp_slice,wire_length_um,280484
