@@ -6,9 +6,9 @@ block of 164.214 x 82.080 um, placed 64 times: four abutted slices form one
 matrix unit, and each of the 16 core clusters has one unit. The figures below
 are read from the hand-off views of the routed layout and from the sign-off
 reports. Each table names its source, so that it can be read again after the
-layout changes. ``make handoff``
-writes the views into ``build/handoff/``, and ``make check-handoff`` reads them
-the way the chip does and prints what it finds.
+layout changes. ``make handoff`` writes the views into ``build/handoff/``, and
+``make check-handoff`` reads them the way the chip does and prints what it
+finds.
 
 Abutment
 --------
@@ -17,28 +17,25 @@ Slices abut west to east with no gap. The west and east pins of a slice stand
 at identical offsets and on identical layers (M4 and M6), so slice k's east
 pins land on slice k+1's west pins and need no routing. A 1 um keep-out along
 both edges keeps standard cells apart, so neighbours meet only at pins and at
-the M1 and M2 rails, which run to both edges. Slice 0's west pins are driven
-by the unit controller and the cluster's L2 fill-return bus, and slice 3's
-east pins drive the bus on towards the cores.
+the M1 and M2 rails, which run to both edges. No shape of the abstract lies
+outside the die on any edge. Slice 0's west pins are driven by the unit
+controller and the cluster's L2 fill-return bus, and slice 3's east pins
+drive the bus on towards the cores.
 
 Tie slice 0's ``w_inst_idx`` to 0. Each slice registers the index and passes
 it on incremented, so the slices number themselves 0 to 3.
-
-The south edge has no pins, but the layout reaches 0.023 um below it: the
-bottom rails are centred on the edge and 16 M5 straps of the grid end
-0.023 um below it. The abstract therefore closes every layer down to
-y = -0.023 um. Nothing reaches past the west, east or north edges. Until the
-layout pulls these shapes in, keep at least 0.023 um free below the slice.
 
 Size
 ----
 
 The die is 164.214 x 82.080 um (13,478.7 um2), frozen with the RTL. The
-slice holds about 30,000 standard cells at sixteen lanes (30,192 routed) and
-eight 64 x 64 two-port SRAMs. The plan's first estimate of about 50,000 cells
-was the estimate's error, not a cut in function. The chip's area budget for
-the 64 slices follows the die, not the cell count, and the Liberty models
-give the die area as the cell area.
+slice holds about 30,000 standard cells at sixteen lanes and eight 64 x 64
+two-port SRAMs. Synthesis gives 30,192 cells, and the routed layout places
+36,723 once the clock tree and the buffers of the layout are added (taps,
+fillers and decaps not counted, sign-off run r16). The plan's first estimate
+of about 50,000 cells was the estimate's error, not a cut in function. The
+chip's area budget for the 64 slices follows the die, not the cell count, and
+the Liberty models give the die area as the cell area.
 
 Unit controller
 ---------------
@@ -57,12 +54,12 @@ Unit controller
 Pins
 ----
 
-The pin table, ``mdp_slice_pins.csv`` in ``build/handoff/``, holds one row per
-port: direction, edge, layer, the offset of the pin's centre along its edge
-(from the die's lower left corner), the pin's width and depth, the port
-budgets of both modes from the locked limits (input delay for inputs, output
-delay for outputs, in ns from the mean clock arrival at the slice's
-registers), and the driver or load that the slice was closed against.
+The pin table, ``mdp_slice_pins.csv`` in ``views/``, holds one row per port:
+direction, edge, layer, the offset of the pin's centre along its edge (from
+the die's lower left corner), the pin's width and depth, the port budgets of
+both modes from the locked limits (input delay for inputs, output delay for
+outputs, in ns from the mean clock arrival at the slice's registers), and the
+driver or load that the slice was closed against.
 ``make check-handoff`` holds it equal to the netlist, the LEF and the limits.
 
 .. list-table:: Pins by edge and layer (pin table)
@@ -101,9 +98,9 @@ registers), and the driver or load that the slice was closed against.
      -
 
 Along the west and east edges the fill bus (valid and 288 data bits) runs
-from 1.07 to 26.94 um, the command stream from 40.14 to 55.55 um, the
-instance index at 55.76 and 56.03 um and the sixteen scan chains from 56.27
-to 59.87 um. On the north edge the reset, scan enable, operand valid, extract
+from 1.05 to 26.97 um, the command stream from 40.12 to 55.53 um, the
+instance index at 55.76 and 56.01 um and the sixteen scan chains from 56.27
+to 59.90 um. On the north edge the reset, scan enable, operand valid, extract
 valid and credit pins stand at the west end (2.1 to 3.1 um), ``clk`` in the
 middle (82.092 um), and each lane's operand and extract pins over its column.
 
@@ -119,7 +116,9 @@ functional and the shift paths alike, and one model serves both modes.
 The tables below read the models at a 20 ps transition on ``clk`` and on the
 data pins, with the limits' loads (3 fF on east outputs, 10 fF on north
 outputs). Each figure is the worst over the bits of the group and over rising
-and falling data, in ps, relative to the rising edge at the ``clk`` pin.
+and falling data, in ps, relative to the rising edge at the ``clk`` pin. Both
+tables are printed by ``python3 scripts/port_timing.py views``, which reads the
+three models and takes the loads from the pin table.
 
 .. list-table:: Inputs, setup / hold (Liberty models, SS, TT, FF)
    :header-rows: 1
@@ -128,46 +127,46 @@ and falling data, in ps, relative to the rising edge at the ``clk`` pin.
      - SS
      - TT
      - FF
-   * - ``n_op_data``
-     - 40 / 99
-     - 9 / 80
-     - -2 / 70
-   * - ``n_op_valid``
-     - 194 / 113
-     - 127 / 83
-     - 96 / 68
    * - ``n_rst_n``
-     - 6 / 66
-     - -8 / 59
-     - -14 / 55
+     - 4 / 90
+     - -13 / 74
+     - -18 / 65
    * - ``n_scan_en``
-     - 157 / 103
-     - 119 / 74
-     - 99 / 58
-   * - ``w_cmd_valid``
-     - -7 / 77
-     - -15 / 65
-     - -21 / 60
-   * - ``w_cmd_data``
-     - 15 / 118
-     - -2 / 86
-     - -8 / 69
-   * - ``w_inst_idx``
-     - 0 / 83
-     - -17 / 71
-     - -18 / 63
+     - 162 / 94
+     - 121 / 64
+     - 100 / 48
+   * - ``n_op_valid``
+     - 167 / 92
+     - 111 / 69
+     - 87 / 56
+   * - ``n_op_data``
+     - 33 / 100
+     - 5 / 83
+     - -4 / 73
    * - ``w_fill_valid``
-     - 7 / 82
-     - -8 / 65
-     - -13 / 58
+     - 12 / 76
+     - -7 / 65
+     - -17 / 58
    * - ``w_fill_data``
-     - 26 / 136
-     - 4 / 92
-     - -4 / 70
+     - 49 / 123
+     - 17 / 88
+     - 1 / 68
+   * - ``w_cmd_valid``
+     - -21 / 89
+     - -28 / 76
+     - -27 / 67
+   * - ``w_cmd_data``
+     - 8 / 104
+     - -8 / 81
+     - -13 / 67
+   * - ``w_inst_idx``
+     - 10 / 84
+     - -10 / 72
+     - -15 / 63
    * - ``w_scan_in``
-     - 4 / 84
-     - -11 / 71
-     - -16 / 65
+     - 10 / 85
+     - -8 / 74
+     - -15 / 67
 
 .. list-table:: Outputs, clock to output, fastest to slowest (Liberty models, SS, TT, FF)
    :header-rows: 1
@@ -177,46 +176,46 @@ and falling data, in ps, relative to the rising edge at the ``clk`` pin.
      - TT
      - FF
    * - ``n_ext_valid``
-     - 337 to 358
-     - 241 to 253
-     - 184 to 193
-   * - ``n_ext_data``
-     - 311 to 457
-     - 224 to 316
-     - 174 to 237
+     - 388 to 411
+     - 271 to 285
+     - 205 to 214
    * - ``n_credit``
-     - 315 to 357
-     - 225 to 253
-     - 173 to 193
-   * - ``e_cmd_valid``
-     - 388 to 418
-     - 279 to 299
-     - 217 to 231
-   * - ``e_cmd_data``
-     - 377 to 492
-     - 266 to 344
-     - 200 to 268
-   * - ``e_inst_idx``
-     - 417 to 492
-     - 298 to 339
-     - 230 to 253
+     - 333 to 389
+     - 236 to 271
+     - 181 to 204
+   * - ``n_ext_data``
+     - 331 to 465
+     - 236 to 320
+     - 180 to 239
    * - ``e_fill_valid``
-     - 432 to 457
-     - 299 to 312
-     - 222 to 231
+     - 385 to 415
+     - 274 to 289
+     - 209 to 217
    * - ``e_fill_data``
-     - 355 to 526
-     - 252 to 357
-     - 191 to 264
+     - 366 to 514
+     - 266 to 358
+     - 202 to 268
+   * - ``e_cmd_valid``
+     - 456 to 480
+     - 323 to 339
+     - 245 to 256
+   * - ``e_cmd_data``
+     - 403 to 508
+     - 284 to 357
+     - 211 to 269
+   * - ``e_inst_idx``
+     - 400 to 465
+     - 290 to 327
+     - 223 to 251
    * - ``e_scan_out``
-     - 393 to 517
-     - 277 to 351
-     - 212 to 260
+     - 380 to 510
+     - 273 to 357
+     - 210 to 268
 
-Hold times reach 136 ps at SS because a west input meets its flop through a
-port buffer and a wire, while the clock reaches the flops 140 to 209 ps after
-the pin. The unit controller and the fill bus must keep ``w_*`` stable that
-long after the edge at slice 0's ``clk`` pin. Between abutted slices this is
+Hold times reach 123 ps at SS (``w_fill_data``) because a west input meets its
+flop through a port buffer and a wire, while the clock reaches the flops 154
+to 208 ps after the pin. The unit controller and the fill bus must keep
+``w_*`` stable that long after the edge at slice 0's ``clk`` pin. Between abutted slices this is
 met by the neighbour's clock-to-output, as below.
 
 Two abutted slices, timed east to west with the models alone and one clock
@@ -230,14 +229,14 @@ in ``func``:
      - setup
      - hold
    * - SS
-     - 353.7
-     - 199.1
+     - 364.7
+     - 222.2
    * - TT
-     - 545.7
-     - 145.5
+     - 553.6
+     - 150.7
    * - FF
-     - 648.2
-     - 104.6
+     - 655.1
+     - 107.6
 
 In ``shift`` the period is 4.0 ns instead of 941 ps, so every setup margin
 grows by 3,059 ps and the hold margins stay as they are.
@@ -246,8 +245,10 @@ Clock
 -----
 
 ``clk`` enters on M5 in the middle of the north edge (offset 82.092 um). Its
-pin load is 3.24 fF at SS, 3.33 fF at TT and 3.47 fF at FF (Liberty models),
-and the slice was closed with a BUFx8 driving it.
+pin load is 3.94 fF at SS, 4.03 fF at TT and 4.17 fF at FF (Liberty models),
+and the slice was closed with a BUFx8 driving it. The pin load and the
+models' insertion delay below are printed by ``python3 scripts/port_timing.py
+views`` with the port tables.
 
 .. list-table:: Insertion delay from the ``clk`` pin, earliest to latest sink (ps)
    :header-rows: 1
@@ -257,21 +258,27 @@ and the slice was closed with a BUFx8 driving it.
      - TT
      - FF
    * - Liberty models, clock tree paths at a 20 ps transition
-     - 140 to 209
-     - 103 to 156
-     - 82 to 126
+     - 154 to 208
+     - 114 to 153
+     - 90 to 123
    * - clock tree report of the routed layout, derates counted, SRAM clock
        pins included
-     - 134.2 to 211.9 (skew 77.7)
+     - 149.4 to 211.2 (skew 61.8)
      -
      -
 
-The earliest sink is an SRAM clock pin (clock tree report). The chip
-balances the four ``clk`` pins of a unit to one arrival, as the abutment check
-assumes. What it cannot balance comes out of the margins above: a ``clk`` pin
-that is later than its west neighbour's eats the hold margin (104.6 ps at
-FF), and one that is earlier eats the setup margin (353.7 ps at SS in
-``func``). The skew between neighbouring ``clk`` pins and the chip's own
+The earliest sink is a register of the dot-product lanes,
+``column[1].u_column.lane[2].u_lane.dot[11]``, and the latest is the bank
+register ``column[2].u_column.bank[2].u_bank_acc.last_write[25]`` (clock tree
+report and ``make check-clock``). The sixteen SRAM clock pins arrive between
+them, at 150.0 to 181.9 ps with the same derates, as their buffers are sized
+to meet the middle of the register arrivals.
+
+The chip balances the four ``clk`` pins of a unit to one arrival, as the
+abutment check assumes. What it cannot balance comes out of the margins
+above: a ``clk`` pin that is later than its west neighbour's eats the hold
+margin (107.6 ps at FF), and one that is earlier eats the setup margin
+(364.7 ps at SS in ``func``). The skew between neighbouring ``clk`` pins and the chip's own
 clock uncertainty must together stay within these margins.
 
 Between units nothing needs to match, since no path runs from one unit's
@@ -359,17 +366,17 @@ join the neighbour's rails by abutment and are not pins of the abstract.
 The nets alternate every 5.4 um. At TT on the bench workload the slice draws
 87.5 mW (SRAMs 58.9 mW, with 1.5 mW counted for each), which at 0.70 V is
 125 mA into VDD and out of VSS, or about 8 mA a strap if the straps share it
-evenly. Leakage is 1.30 mW at SS, 1.07 mW at TT and 1.05 mW at FF (Liberty
+evenly. Leakage is 1.25 mW at SS, 1.06 mW at TT and 1.05 mW at FF (Liberty
 models), of which the SRAMs' typical view gives 1.03 mW at every corner.
 
-The slice's own static drop from the M7 pins is 8.3 mV on VDD (1.18%) and
-9.1 mV on VSS (1.30%), 39% and 43% of its 3% budget (21 mV at 0.70 V). The
+The slice's own static drop from the M7 pins is 8.8 mV on VDD (1.25%) and
+8.6 mV on VSS (1.23%), 42% and 41% of its 3% budget (21 mV at 0.70 V). The
 drop of the chip's grid down to the M7 pins adds to it, so the chip's M8 and
 M9 grid must leave the slice its 3%.
 
-Power and current come from the sign-off report of this routed layout (the
-figures with power in their names, the same as run r11's), and the drop per
-rail from the same run's static IR analysis.
+Power and current come from the report of run r16, the full sign-off of this
+routed layout (the figures with power in their names), and the drop per rail
+from the same run's static IR analysis.
 
 Above the slice
 ---------------
@@ -387,14 +394,14 @@ The kit gives the SRAM a typical Liberty view only, which the slice uses at
 every corner with a 10% derate. These figures rest on it and are estimates:
 
 * every internal slack through the SRAMs, at every corner;
-* the earliest clock sink and so the lower end of the insertion delay, since
-  it is an SRAM clock pin;
 * the SRAM power (58.9 of 87.5 mW), and with it the current per net and the
   static drop;
 * the leakage at every corner, of which 1.03 mW is the SRAMs' typical figure.
 
 The west and east ports meet flops only, through port buffers (the port
-structure check), so their arcs do not pass through an SRAM.
+structure check), so their arcs do not pass through an SRAM. The clock
+insertion delay does not rest on the SRAM view either, because its earliest
+and latest sinks are registers and the SRAM clock pins arrive between them.
 
 Hand-off views
 --------------
@@ -410,3 +417,10 @@ says they are generated, and hold nothing that depends on the machine or the
 build folder, so two builds of one layout give equal files. ``make
 check-handoff`` reads them against the routed DEF, the netlist and the locked
 limits.
+
+The abstract, the three models and the pin table are also committed in
+``views/``, and the port timing tables above are read from there. The
+sign-off command holds each committed view equal to the one just built in
+``build/views/``, so a change that moves the layout fails sign-off until
+``make update-views`` copies the new views into ``views/``. The GDS, the
+netlist, the SPEF and the SDC files are not committed.
