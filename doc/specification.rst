@@ -260,7 +260,7 @@ Size
 
 The planned size is about 30,000 cells at sixteen lanes. Trial synthesis at
 sixteen lanes, the largest lane count of the plan, gives 30,351 cells and
-6,835 flops, with 116 clock gates; the routed slice holds 30,192 cells. The
+6,835 flops, with 116 clock gates; synthesis of the frozen RTL gives 30,192. The
 plan's first estimate of about 50,000 cells and 8,000 to 12,000 flops was the
 estimate's error, not a cut in function: every register of the pipeline is
 there, and the lane count cannot rise above sixteen. The locked cell limit is

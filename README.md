@@ -12,83 +12,102 @@ with one register stage.
 
 ![routed slice](doc/images/mdp_slice_routed.png)
 
+## Release 1.0
+
+Release 1.0 is signed off: `make signoff` from a clean checkout of the
+release commit, tagged `v1.0`, gave SIGNOFF PASS with every check of the
+sign-off command, both goals, twelve planted faults caught and the committed
+views held to the rebuilt ones, and passed every project check (run r17).
+[doc/release_notes.rst](doc/release_notes.rst) lists what the release holds,
+its known limits and what was not run.
+
 ## Targets and results
 
-Figures from commit `ab6ab02`: sign-off run r11 (the sign-off command on the
-routed layout, SIGNOFF PASS) and the project's own checks on the same layout.
-Runs r13 and r14 rebuilt that layout from clean checkouts of commits
-`e7fd323` and `d57791b`, with the later testbench and planted faults, and
-gave the same figures with SIGNOFF PASS. Runs are listed in
+The layout of commit `8e2fd3c` is the release layout. Its figures come from
+run r16 (the sign-off command with `--record` on that layout, and the
+project's own checks) and are the figures that r17 must repeat from a clean
+checkout of the release commit. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 | +32.8 ps | r11 |
-| hold, `func`, FF, 10 ps uncertainty | >= 0 | +11.3 ps | r11 |
-| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,548 ps, +11.3 ps | r11 |
-| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | r13 (bench) |
-| clock insertion delay at SS, SRAM pins included | <= 350 ps | 134 to 212 ps | r11 (own check) |
-| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 77.7 ps | r11 (own check) |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.18%, VSS 1.30% | r11 |
-| SLVT share of cells | <= 32% | 7.6% | r11 (own check) |
-| outline, north edge to height | 2:1 | 164.214 x 82.080 um (2.001) | r11 (own check) |
-| utilization at the floorplan (routed) | 53% | 53.1% (57.4%) | r11 |
-| pins: west and east at identical offsets, nothing south | | 372 pairs identical, 0 south | r11 (own check) |
-| signal routing layers | M1 to M7 | M2 to M7 | r11 |
-| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 0.9 ps worst | r11 (own check) |
-| two abutted slices, east to west, models only, every corner | >= 0 | setup +354 ps, hold +105 ps | r11 (own check) |
-| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | r11 |
-| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,192 cells, 6,835 flops, 16 lanes | r11 |
-| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | r11 |
+| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 | +31.5 ps | r16 |
+| hold, `func`, FF, 10 ps uncertainty | >= 0 | +12.5 ps | r16 |
+| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,531 ps, +12.5 ps | r16 |
+| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | r16 (bench) |
+| die area, frozen outline | 13,478 to 13,479 um2 | 13,478.7 um2 (164.214 x 82.080 um) | r16 |
+| clock insertion delay at SS, SRAM pins included | <= 350 ps | 149.4 to 211.2 ps | r16 (own check) |
+| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 61.8 ps | r16 (own check) |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.25%, VSS 1.23% | r16 |
+| SLVT share of cells | <= 32% | 6.4% | r16 (own check) |
+| outline, north edge to height | 2:1 | 2.001 | r16 (own check) |
+| utilization at the floorplan (routed) | 53% | 53.3% (57.6%) | r16 |
+| pins: west and east at identical offsets, nothing south | | 372 pairs identical, 0 south | r16 (own check) |
+| signal routing layers | M1 to M7 | M2 to M7 | r16 |
+| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 1.1 ps worst | r16 (own check) |
+| two abutted slices, east to west, models only, every corner | >= 0 | setup +364.7 ps, hold +107.6 ps | r16 (own check) |
+| hand-off views as the chip reads them | | 59 items pass | r16 (own check) |
+| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | r16 |
+| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,192 cells after synthesis, 6,835 flops, 16 lanes | r16 |
+| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | r16 |
+| coverage, mutants | | 100% lines and branches; 29 of 30 and 19 of 20 caught | r16 |
 
 Every figure that depends on the SRAMs rests on the kit's typical-only SRAM
 model with a 10% derate, and is an estimate.
 
 ## Status
 
-**Signed off:** the sign-off command gave SIGNOFF PASS on the routed layout
-of commit `ab6ab02` (run r11). `make signoff` from a clean checkout of commit
-`d57791b` rebuilt the same layout, passed the sign-off command against the
-committed record with the extended testbench and eight planted faults caught,
-passed every project check and wrote the hand-off views (run r14). RTL and outline are frozen at commit
-`6a9bfa3` (core 162.162 x 81.540 um, die 164.214 x 82.080 um); later RTL
-changes need a reason from a report, a review or a failing test, and the
-second review of the plan needed none.
+RTL and outline are frozen at commit `6a9bfa3` (die 164.214 x 82.080 um);
+later RTL changes need a reason from a report, a review or a failing test,
+and none has had one. The core has since given one row to the south margin
+(162.162 x 81.270 um), inside the frozen die.
 
 Closed:
 
 - Full-size RTL, reference model and testbench: ten bench runs pass, with
   100% line and branch coverage; 29 of 30 mutants and 19 of 20 control
-  mutants are caught (r13).
+  mutants are caught.
 - The plan's review findings R1 to R14, each with its covering run
   ([doc/design_review.rst](doc/design_review.rst)). The controller needs
   8 credits, not the plan's 4 (R12).
 - Floorplan, power grid, scan (sixteen chains), clock tree, routing, ECO and
-  GDS from `make gds`; hand-off views from `make handoff`.
-- Every sign-off check in both modes at SS, TT and FF, and every project
-  check (`make project-checks`, listed in [doc/checks.rst](doc/checks.rst)).
-- Eight planted faults (RTL, model, reset check, netlist, SPEF, chain report
-  and DEF damage) each make the bench or their own check fail, on every full
-  sign-off run (r14).
+  GDS from `make gds`; hand-off views from `make handoff`, with the abstract,
+  the models and the pin table committed in `views/` and held to the rebuilt
+  ones by every sign-off run.
+- Every sign-off check in both modes at SS, TT and FF, under the final
+  limits (60,000 cells, die area goal), and every project check (`make
+  project-checks`, listed in [doc/checks.rst](doc/checks.rst)).
+- Twelve planted faults, one or more for the bench, the model, the reset
+  check and each own check of the layout and the views, each caught on every
+  full sign-off run (r16).
+- Clock skew 61.8 ps, down from 77.7 ps, with the SRAM clocks at the middle
+  of the register arrivals, which the SRAM paths allow (r16).
+- No shape of the layout lies outside the die (r16).
+- Integration notes for the chip team, read from the views
+  ([doc/integration.rst](doc/integration.rst)).
 
 Open, and weaknesses that the checks pass with little margin:
 
 - The SRAM's timing and power views are typical only; every figure through
   the SRAMs is an estimate with a 10% derate.
-- Clock skew counted with the derates is 77.7 ps against 80 ps.
-- Global route leaves 5 gcell edges in the fill band one track over the
-  router's derated capacity; detailed routing is clean.
 - DRC runs on 36 of the die's 153 windows, as the sign-off command samples
-  them; four more draws of 36 (seeds 2 to 5, run r13) were clean too, and
-  their overlap was not measured. LVS traces metal to pins, since the kit
-  has no LVS deck.
-- The design holds 30,192 cells against the planned 50,000: the lane count
-  is already sixteen, the top of its range, and is not a parameter.
+  them. Further draws on the release layout were clean, but the report does
+  not name its windows, so how much of the die they covered together is not
+  known (r17). LVS traces metal to pins, since the kit has no LVS deck.
+- Global route leaves 2 gcell edges over an SRAM one track over the router's
+  derated capacity; detailed routing is clean (r16).
+- The sign-off command's RTL check proves 21,902 of 22,144 compare points and
+  leaves 242 dot-product registers to 20,000 random cycles; the placed
+  netlist is proved equal to the RTL by the equivalence run of `make ci`.
+- The flow's own timer reads setup up to 20 ps worse than the sign-off
+  command on the same wires, so the ECO stage repairs with margin to spare.
 - Two mutants survive: one bank's operand clock gate forced open by its
   enable or its override. They change power only, and the bench sees only
   the ports.
-- The Liberty-arc, abutment and port-structure checks were seen to fail by
-  hand only; they have no planted fault.
+- The lane count is sixteen and not a parameter; an eight-lane slice would
+  be a derivative with another issue rule.
+- No flat timing of two abutted netlists with their SPEF; the abutment check
+  uses the Liberty models.
 
 ## Build and test
 
@@ -106,8 +125,9 @@ scan targets. It takes about ten minutes on four cores.
 | `make gds` | synthesis, floorplan, placement, clock tree, routing, ECO, GDS (about 3 minutes) |
 | `make signoff` | the whole sign-off from a clean checkout: layout, the sign-off command, the project's own checks, hand-off views |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table in `build/handoff/` |
+| `make update-views` | copies the abstract, the models and the pin table into `views/` after a layout change |
 | `make bench` | the ten bench runs in Verilator |
-| `make project-checks` | the project's own checks: floorplan and scan targets, clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, reset X check |
+| `make project-checks` | the project's own checks: floorplan and scan targets, clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, views as the chip reads them, reset X check |
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only its SIGNOFF PASS signs the block off. Synthesis, placement and routing,
@@ -128,6 +148,7 @@ sign-off checks. `build/` holds every result and is never committed.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
+| `views/` | the committed hand-off views: abstract LEF, Liberty at SS, TT and FF, pin table (generated by `make update-views`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
