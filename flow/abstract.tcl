@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/procs.tcl
 set_thread_count $thread_count
 
 read_db $::env(VIEWS_ROUTED)/6_final.odb
@@ -8,25 +9,7 @@ read_db $::env(VIEWS_ROUTED)/6_final.odb
 # so that abutted slices join rail to rail in the layout. The chip connects
 # to the M7 straps only, so the abstract drops the rail squares. The database
 # is not written back.
-foreach net {VDD VSS} {
-  foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set kept {}
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getName] eq "M7"} {
-          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      if {$kept eq ""} { error "supply pin of $net has no M7 shape" }
-      set status [$bpin getPlacementStatus]
-      odb::dbBPin_destroy $bpin
-      set bpin [odb::dbBPin_create $bterm]
-      foreach shape $kept { odb::dbBox_create $bpin {*}$shape }
-      $bpin setPlacementStatus $status
-    }
-  }
-}
+if {[keep_supply_pin_shapes M7]} { error "a supply pin has no M7 shape" }
 
 # ABSTRACT
 # Every layer that the block uses is closed over the whole outline, because

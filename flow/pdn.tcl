@@ -31,20 +31,4 @@ pdngen
 # SUPPLY PINS
 # Straps that reach the die edge become pins. Only the M7 straps and the
 # rails at the abutting edges stay pins; the SRAM straps reach the south edge.
-foreach net {VDD VSS} {
-  foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set kept {}
-      foreach box [$bpin getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$layer getName] in $supply_pin_layers} {
-          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      odb::dbBPin_destroy $bpin
-      set bpin [odb::dbBPin_create $bterm]
-      foreach shape $kept { odb::dbBox_create $bpin {*}$shape }
-      $bpin setPlacementStatus FIRM
-    }
-  }
-}
+keep_supply_pin_shapes $supply_pin_layers

@@ -312,6 +312,31 @@ proc clock_net_free {net} {
   }
 }
 
+# The supply pins keep their shapes on the given layers only. Returns the
+# number of pins left with no shape.
+proc keep_supply_pin_shapes {layers} {
+  set empty 0
+  foreach net {VDD VSS} {
+    foreach bterm [[[ord::get_db_block] findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set kept {}
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          if {[$layer getName] in $layers} {
+            lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if {$kept eq ""} { incr empty }
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach shape $kept { odb::dbBox_create $bpin {*}$shape }
+        $bpin setPlacementStatus FIRM
+      }
+    }
+  }
+  return $empty
+}
+
 # Whether a net drives the clock pins of registers or clock gates.
 proc leaf_clock_net {net} {
   foreach iterm [$net getITerms] {
