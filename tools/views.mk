@@ -70,7 +70,8 @@ $(VIEWS_DIR)/mdp_slice_%.lib: $(VIEWS_STAMP_DIR)/model_%.sha256
 	$(call views_note,/*, */)
 
 # ABSTRACT
-$(eval $(call views_stamp,abstract,$(VIEWS_ROUTED)/6_final.odb flow/settings.tcl flow/abstract.tcl $(VIEWS_RULES)))
+$(eval $(call views_stamp,abstract,$(VIEWS_ROUTED)/6_final.odb flow/settings.tcl flow/procs.tcl flow/abstract.tcl \
+  $(VIEWS_RULES)))
 
 $(VIEWS_DIR)/mdp_slice.lef: $(VIEWS_STAMP_DIR)/abstract.sha256
 	@rm -f $@ $@.raw
