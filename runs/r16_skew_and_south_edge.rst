@@ -81,11 +81,18 @@ Two more changes went into the same layout run:
      - -0.023 um
      - 0
 
-The SRAM and register arrivals and the SRAM path slacks come from the
-flow's timer on the routed layout (kit libraries, flow SPEF, func
-constraints), which reads the register paths up to 20 ps worse than sign-off
-does; they compare the two layouts with one timer. The skew figures come from
-``make check-clock`` and the slacks from the sign-off command.
+The SRAM and register arrivals and the SRAM path slacks come from a timing
+session of this study on each routed layout, with the kit's SS libraries,
+the flow's SPEF and the func constraints. It read one accumulator path of r16
+(``loop_select`` to ``result[31]`` of bank 2 in column 3) at +5.9 ps. With
+the flow's constraints, which leave ``n_scan_en`` free, the same session
+reads +32.3 ps on that path, and the sign-off command, which holds
+``n_scan_en`` at 0 as the func constraints do, reads no path below +31.5 ps.
+The two readings differ in the delays of two adder cells on the path, with
+no constant on their inputs; the cause was not found. Its
+figures therefore compare the two layouts with one timer and say nothing
+about margins. The skew figures come from ``make check-clock`` and the
+slacks from the sign-off command.
 
 Global-route overflow
 ---------------------

@@ -99,8 +99,10 @@ Open, and weaknesses that the checks pass with little margin:
 - The sign-off command's RTL check proves 21,902 of 22,144 compare points and
   leaves 242 dot-product registers to 20,000 random cycles; the placed
   netlist is proved equal to the RTL by the equivalence run of `make ci`.
-- The flow's own timer reads setup up to 20 ps worse than the sign-off
-  command on the same wires, so the ECO stage repairs with margin to spare.
+- A timing session of the r16 study read one accumulator path at +5.9 ps
+  at SS with the func constraints and at +32.3 ps with the flow's, where
+  the sign-off command reads no path below +31.5 ps; the cause of the gap
+  was not found (r16).
 - Two mutants survive: one bank's operand clock gate forced open by its
   enable or its override. They change power only, and the bench sees only
   the ports.
