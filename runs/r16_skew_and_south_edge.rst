@@ -89,7 +89,10 @@ the flow's constraints, which leave ``n_scan_en`` free, the same session
 reads +32.3 ps on that path, and the sign-off command, which holds
 ``n_scan_en`` at 0 as the func constraints do, reads no path below +31.5 ps.
 The two readings differ in the delays of two adder cells on the path, with
-no constant on their inputs; the cause was not found. Its
+no constant on their inputs, and OpenROAD's timer, given the same session
+with the func constraints, reads +61.0 ps: the router's timer times these
+cells slower once a case analysis is set (tools/README.rst, Known
+differences). The flow times with its own constraints, which set none. Its
 figures therefore compare the two layouts with one timer and say nothing
 about margins. The skew figures come from ``make check-clock`` and the
 slacks from the sign-off command.

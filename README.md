@@ -99,10 +99,11 @@ Open, and weaknesses that the checks pass with little margin:
 - The sign-off command's RTL check proves 21,902 of 22,144 compare points and
   leaves 242 dot-product registers to 20,000 random cycles; the placed
   netlist is proved equal to the RTL by the equivalence run of `make ci`.
-- A timing session of the r16 study read one accumulator path at +5.9 ps
-  at SS with the func constraints and at +32.3 ps with the flow's, where
-  the sign-off command reads no path below +31.5 ps; the cause of the gap
-  was not found (r16).
+- The router's timer reads two adder cells about 13 ps slower than
+  OpenROAD's once a case analysis is set, so one accumulator path read
+  +5.9 ps at SS with the func constraints, against +32.3 ps with the flow's
+  constraints and at least +31.5 ps in sign-off (r16; tools/README.rst).
+  The flow sets no case analysis, and sign-off times with OpenROAD.
 - Two mutants survive: one bank's operand clock gate forced open by its
   enable or its override. They change power only, and the bench sees only
   the ports.
