@@ -189,3 +189,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r17_release.rst``
+   * - r18
+     - 9fcda5f
+     - ``make signoff`` from a clean checkout of main after the release (shared supply-pin procedure, layout byte-identical); SIGNOFF PASS with 31 checks, every project check passes; DRC draws 6 and 7 clean
+     - +31.5
+     - 0
+     - +12.5
+     - 2
+     - 0
+     - 5,630
+     - ``r18_head_after_release.rst``

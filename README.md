@@ -26,7 +26,9 @@ its known limits and what was not run.
 The layout of commit `8e2fd3c` is the release layout. Its figures come from
 run r16 (the sign-off command with `--record` on that layout, and the
 project's own checks), and run r17 gave the same figures from a clean
-checkout of the release commit `3cc5957`. Runs are listed in
+checkout of the release commit `3cc5957`. Later commits leave the layout
+byte-identical, and run r18 signed off main at `9fcda5f` with the same
+figures. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | run |
@@ -91,9 +93,9 @@ Open, and weaknesses that the checks pass with little margin:
 - The SRAM's timing and power views are typical only; every figure through
   the SRAMs is an estimate with a 10% derate.
 - DRC runs on 36 of the die's 153 windows, as the sign-off command samples
-  them. Four further draws on the release layout (seeds 2 to 5) were clean,
-  but the report does not name its windows, so how much of the die the five
-  draws covered together is not known (r17). LVS traces metal to pins, since the kit has no LVS deck.
+  them. Six further draws on the release layout (seeds 2 to 7) were clean,
+  but the report does not name its windows, so how much of the die the seven
+  draws covered together is not known (r17, r18). LVS traces metal to pins, since the kit has no LVS deck.
 - Global route leaves 2 gcell edges over an SRAM one track over the router's
   derated capacity; detailed routing is clean (r16).
 - The sign-off command's RTL check proves 21,902 of 22,144 compare points and
