@@ -35,6 +35,33 @@ Two more changes went into the same layout run:
   stage now aims setup at 25 ps as well as hold at 12 ps; it resized cells
   and added 767 hold buffers, and sign-off reads +31.5 ps.
 
+The layout came out of four trial runs, each in a build folder of its own
+from the same synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - 1
+     - SRAM clock buffer sized
+     - skew 65.8 ps; sign-off setup +23.0 ps, hold +12.5 ps (``--only``
+       slack, electrical, clocks, parasitics)
+   * - 2
+     - and the core one row up, SRAMs on the core's edge
+     - detailed routing stopped (DRT-0073): 1,456 SRAM pins off the M4
+       tracks
+   * - 2b
+     - SRAMs left on the die's edge
+     - the macro placer refused them outside the core (MPL-0034)
+   * - 3
+     - and the M4 tracks 0.042 um up
+     - routed clean; skew 61.8 ps; sign-off setup +22.0 ps, hold +11.9 ps
+   * - 4
+     - and the ECO aiming setup at 25 ps
+     - sign-off setup +31.5 ps, hold +12.5 ps; kept (8e2fd3c)
+
 .. list-table::
    :header-rows: 1
 
