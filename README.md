@@ -123,7 +123,7 @@ The test command, which CI runs through `.ci/run`:
 It checks the bench, coverage and mutants on the RTL, runs synthesis and
 placement, proves the placed netlist equal to the RTL, runs the early
 sign-off on the placed design, and holds the placement to the floorplan and
-scan targets. It takes about ten minutes on four cores.
+scan targets. It took about six minutes on four cores from a clean clone (3887df9).
 
 | target | what it does |
 |---|---|
