@@ -68,14 +68,12 @@ for statement in section.split(";"):
     left, bottom, right, top = (int(value) for value in shape.groups()[1:])
     x, y = int(place.group(1)), int(place.group(2))
     left, right, bottom, top = x + left, x + right, y + bottom, y + top
-    if left <= x0:
-        edge, along, width, depth = "west", (bottom + top) / 2, top - bottom, right - left
-    elif right >= x1:
-        edge, along, width, depth = "east", (bottom + top) / 2, top - bottom, right - left
-    elif top >= y1:
-        edge, along, width, depth = "north", (left + right) / 2, right - left, top - bottom
-    elif bottom <= y0:
-        edge, along, width, depth = "south", (left + right) / 2, right - left, top - bottom
+    if left <= x0 or right >= x1:
+        edge = "west" if left <= x0 else "east"
+        along, width, depth = (bottom + top) / 2, top - bottom, right - left
+    elif top >= y1 or bottom <= y0:
+        edge = "north" if top >= y1 else "south"
+        along, width, depth = (left + right) / 2, right - left, top - bottom
     else:
         sys.exit(f"pin {name} is off the die edge")
     rows.append((edge, along, name, direction, layer, width, depth))
