@@ -57,4 +57,30 @@ ci: signoff-function signoff-mutants place equiv-place signoff-early check-floor
 equiv-place: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/3_place.v
 
-.PHONY: all ci update-views signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+# RELEASE 1.1
+# Release 1.1 is a functional ECO on the 1.0 layout. rtl/, model/ and tb/ keep
+# their 1.0 text, so that the 1.0 layout still rebuilds from them; the patches
+# in eco/ are applied to a copy in build/eco/src whenever the contents of the
+# 1.0 files or of the patches change.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv))
+ECO_SRC_STAMP := $(ECO_DIR)/src.sha256
+
+$(ECO_SRC_STAMP): eco-src-hash
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC_STAMP)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
+	@echo "applied to build/eco/src: $(ECO_PATCHES)" | tee $@
+
+eco-src: $(ECO_SRC)/applied
+
+.PHONY: all ci update-views eco-src eco-src-hash signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place

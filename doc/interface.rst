@@ -2,7 +2,11 @@ Interface of the MDP slice
 ==========================
 
 This note specifies what is seen at the ports of ``mdp_slice`` and in its
-configuration registers, cycle by cycle. The testbench and the reference model
+configuration registers, cycle by cycle. It covers release 1.0 and release
+1.1. They differ in one place: configuration register 3, reserved in 1.0, is
+issue control in 1.1, and its bit 0 turns pairing off. Where a rule below
+names that bit, it holds for 1.1 only; a 1.0 slice behaves as a 1.1 slice with
+the bit at 0. The testbench and the reference model
 are written from it. Everything here is in cycles of ``clk`` and counts edges
 from the rising edge at which a command is captured in the west register,
 called E0 for that command.
@@ -239,8 +243,9 @@ is high and ``n_rst_n`` is high at the edge E0 that captures it.
 
 At each edge, the command in the pending stage, if any, issues. The command in
 the west register issues at the same edge, one cycle early, when the two pair:
-both are two-vector groups (DOT or ZERO with four = 0) and bit 4 of their bases
-differs. The first group then uses lane groups 0 and 1 and the second lane
+both are two-vector groups (DOT or ZERO with four = 0), bit 4 of their bases
+differs, and pairing is enabled (issue control bit 0 holds 0 in the cycle
+that ends at that edge). The first group then uses lane groups 0 and 1 and the second lane
 groups 2 and 3. Otherwise the command in the west register moves to the
 pending stage and issues at the next edge. A command that issued with the one
 ahead of it never enters the pending stage, so it never pairs with the command
@@ -251,10 +256,39 @@ command ahead of it. Commands issue in stream order, and every command sees the
 effect of all commands ahead of it and none behind it.
 
 A conflict is a cycle in which the pending stage and the west register hold two
-two-vector groups with the same bit 4 of base. The pending group then issues
-alone, the stall counter counts one, and the second group issues at its E2
-like any unpaired command. Pairing and conflicts look only at the command
-fields, not at the context enables.
+two-vector groups with the same bit 4 of base while pairing is enabled. The
+pending group then issues alone, the stall counter counts one, and the second
+group issues at its E2 like any unpaired command. Pairing and conflicts look
+only at the command fields and the pairing-disable bit, not at the context
+enables.
+
+Pairing disabled (1.1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+While issue control bit 0 is 1, no two groups pair and no cycle is a conflict.
+Every command issues alone from the pending stage at its E2, as an unpaired
+command does with the bit at 0: a two-vector group uses lane groups 0 and 1
+and banks base[4] and 2 + base[4], returns one credit at its own issue edge,
+and writes its rows at E7. The stall counter does not count and keeps its
+value. The bit changes only the edges at which commands issue and return their
+credits, and the counter: for a stream that no reset cuts, the array holds the
+same rows after the stream with the bit at 1 as with the bit at 0, and every
+EXTRACT and read returns the same data in the same order. A stream of
+pairable two-vector groups still issues one group a cycle, one at each edge
+instead of two at every other edge.
+
+A reset is the exception, because it discards each group by its own write
+edge (see Reset). Of two groups that would pair with the bit at 0, the second
+issues at its E1 and is written at E6, together with the first group, which is
+written at its E7. With the bit at 1 the second group issues at its E2 and is
+written at E7. So when ``n_rst_n`` is first sampled low at the second group's
+E5, the second group is kept with the bit at 0 and discarded with the bit at 1.
+
+A CONFIG always issues alone from the pending stage, and a write takes effect
+at its issue edge. At that edge the command behind it moves from the west
+register to the pending stage, so the first pairing decision under the new
+value is the one at the next edge, between that command and the one behind
+it. Every command ahead of the CONFIG issued under the old value.
 
 Credits
 -------
@@ -264,7 +298,8 @@ how many commands issued there: 1, or 2 for a pair. Every accepted command,
 CONFIG and reserved codes included, returns one credit at its issue edge.
 Commands dropped in reset return none, and neither does an accepted command
 that a reset discards before it issues. The controller starts its count
-afresh after a reset.
+afresh after a reset. With pairing disabled (1.1) every command returns its
+credit alone, at its own issue edge, so ``n_credit`` never shows 2.
 
 The controller starts with 8 credits, counts the credits of slice 0 only, and
 sends a command only while it holds a credit. With registered interfaces on
@@ -276,14 +311,20 @@ therefore sustain one command a cycle, and 4 give only 800 commands per 1,000
 cycles. The count of 8 leaves margin for a controller that registers
 ``n_credit`` once more before counting it.
 
-The queue never overflows, whatever the credits. At every edge the pending
-command issues, and the command in the west register either issues with it or
-moves to the pending stage, which has just been emptied. So after any edge the
-queue holds at most the new command in the west register and one command in
-the pending stage. The credits bound the commands in flight between the
-controller and slice 0, not the queue. No slice ever stalls the stream, so
-every slice issues each command exactly k cycles after slice 0 and its credits
-are a delayed copy of slice 0's.
+The queue never overflows, whatever the credits and whatever the pairing. At
+every edge the pending command issues, and the command in the west register
+either issues with it or moves to the pending stage, which has just been
+emptied. So after any edge the queue holds at most the new command in the
+west register and one command in the pending stage. The credits bound the
+commands in flight between the controller and slice 0, not the queue. No
+slice ever stalls the stream, and every slice returns exactly one credit for
+each accepted command, at that command's issue edge in that slice. Counting
+slice 0's credits alone is therefore enough. The other slices' credits are not
+in general a delayed copy of slice 0's: a targeted write of issue control
+(1.1) can leave the slices of one unit with different values of the
+pairing-disable bit, and then a command issues at its E1 in one slice and at
+its E2 in another. With equal values in all four slices, slice k issues each
+command exactly k cycles after slice 0.
 
 Pipeline and latencies
 ----------------------
@@ -370,11 +411,11 @@ for each read addressed to this slice.
      - conflicts counted ahead of the read since the last clear
      - clears the counter; the data is ignored
    * - 3
-     - reserved
-     -
-     -
+     - 1.0: reserved; 1.1: issue control
+     - 1.0: none; 1.1: 1, bit 0 pairing disable
      - 0
-     - ignored
+     - ``{15'b0, pairing disable}`` (1.0: 0)
+     - bit 0 from write data ``[0]``; data ``[15:1]`` ignored (1.0: ignored)
 
 A DOT or ZERO that names a core whose context enable is 0 issues, pairs and
 returns its credit as usual but leaves the array unchanged. The enable is read
@@ -382,7 +423,12 @@ at the group's issue edge, so a group that issued before a write that clears
 its enable still writes its rows at issue + 5. EXTRACT reads any core, enabled
 or not, and always returns its row.
 
-The stall counter counts conflicts and stops at 16'hFFFF.
+The stall counter counts conflicts and stops at 16'hFFFF. No cycle is a
+conflict while pairing is disabled, so the counter then holds its value.
+
+Issue control (1.1) is written, read and reset like the other registers: by
+broadcast or by target, taking effect at the write's issue edge, and to 0 at
+the first edge in reset. Only bit 0 is stored; bits 15:1 read 0.
 
 Clock-gate override bit g forces the clocks of gating group g on. The overrides
 change power only, never function. The groups are:
@@ -427,6 +473,11 @@ return to their reset values.
   were. An unpaired group therefore has its full effect when ``n_rst_n`` is
   first sampled low at its E6 or later, and none when it is sampled low at E5
   or earlier. A reset never leaves a row unknown.
+* With pairing disabled (1.1), each group is discarded or kept by its own
+  write edge at E7, so the second group of what would have been a pair with
+  the bit at 0 is discarded when ``n_rst_n`` is first sampled low at its E5
+  (see Pairing disabled).
+* Issue control returns to 0 (pairing enabled) at the first edge in reset.
 * The pass-through ports and the instance index keep running in reset, so a
   unit reset does not disturb fill traffic to the cores.
 

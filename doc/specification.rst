@@ -36,6 +36,11 @@ counter.
 Throughput is one four-vector group per cycle: 64 multiplies and 16
 accumulations. Two two-vector groups on disjoint banks issue together.
 
+Release 1.1 adds issue control in configuration register 3, reserved in 1.0.
+Its bit 0 turns pairing off, so that the controller can make every group
+issue alone without a new layout; the interface gives the rules. The change
+is taken as a functional ECO on the 1.0 layout (see Release 1.1 below).
+
 Units
 -----
 
@@ -53,7 +58,8 @@ Units
      - pending stage, pairing, rows and banks, credits, conflict-stall counter
    * - configuration decoder
      - ``mdp_config``
-     - instance match, context enables, clock-gate overrides, counter access
+     - instance match, context enables, clock-gate overrides, counter access,
+       issue control (1.1)
    * - lane column
      - ``mdp_column``
      - everything of one 32-bit lane j, from the north pins to the banks
@@ -383,3 +389,30 @@ M8 and M9 belong to the chip's grid and carry nothing of the slice. Static IR
 drop is at most 3% per rail, fed from the M7 pins, with 1.5 mW counted per
 SRAM. The drop of the chip's grid down to these pins adds to the slice's own,
 so the chip's budget for its M8 and M9 grid must leave the slice its 3%.
+
+Release 1.1
+-----------
+
+The pairing-disable bit reached the specification after release 1.0 had been
+handed to chip integration, so release 1.1 keeps 1.0's outline, pins, abutment,
+clock tree and the place of every cell that the change does not touch.
+
+The RTL of 1.0 stays in ``rtl/`` and rebuilds the 1.0 layout. The change is a
+patch, ``eco/rtl.patch``, that the build applies to a copy of the RTL, with
+patches of the reference model and the bench beside it. It adds one register
+bit and three pieces of logic:
+
+* the issue-control flop in ``mdp_config``, written from write data ``[0]``
+  when a selected CONFIG writes register 3, and cleared in reset;
+* one gate in ``mdp_issue`` that holds the pairing candidates off while the
+  bit is 1, which holds off both the pair and the conflict signals;
+* bit 0 of the configuration read value for register 3.
+
+``pair`` selects the operands and the clock-gate enables of all four columns,
+so the change is made where it starts, on the pair and conflict nets of the
+1.0 netlist, and every other register keeps its 1.0 logic. The ECO stage
+places the new cells with every 1.0 cell locked, stitches the new flop into
+one scan chain, clocks it from the nearest leaf of the ungated tree, and
+routes again only the nets whose pins changed. The run record of the ECO
+gives its cell and net counts.
+
