@@ -1,9 +1,10 @@
 # SYNTHESIS
 SYNTH_NETLIST := build/mdp_slice/1_synth.v
 SYNTH_DIR := build/syn
+SYNTH_RTL_DIR := rtl
 # The views and abutment constraints serve the hand-off checks only.
 FLOW_SDC_FILES = $(filter-out constraints/views.sdc constraints/abutment.sdc,$(sort $(wildcard constraints/*.sdc)))
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) $(FLOW_SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) $(FLOW_SDC_FILES) tools/synth.tcl
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 # Run-time copies of the slow libraries, unpacked, for every threshold flavour.
@@ -32,7 +33,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) | $(SYNTH_LIBRARIES)
 	@mkdir -p $(@D)
 	rm -f $@
 	@start=$$(date +%s); \
-	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	cat $(SYNTH_DIR)/reports/summary.txt; \
 	echo "synthesis took $$(( $$(date +%s) - start )) s"
 
@@ -41,6 +42,6 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # make equiv proves the synthesized netlist, make equiv NETLIST=FILE any later one.
 equiv: $(if $(NETLIST),,$(SYNTH_NETLIST)) | $(SYNTH_LIBRARIES)
-	tclsh tools/equiv/equiv.tcl $(or $(NETLIST),$(SYNTH_NETLIST))
+	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_DIR=$(SYNTH_DIR) tclsh tools/equiv/equiv.tcl $(or $(NETLIST),$(SYNTH_NETLIST))
 
 .PHONY: synth equiv synth-inputs-hash

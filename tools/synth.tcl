@@ -1,7 +1,11 @@
 set_thread_count 4
 
 # LIBRARIES
-set library_dir build/syn/lib
+# The release 1.1 copy of the RTL is synthesized into a folder of its own.
+set rtl_dir [expr {[info exists env(SYNTH_RTL_DIR)] ? $env(SYNTH_RTL_DIR) : "rtl"}]
+set build_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/syn"}]
+set netlist [expr {[info exists env(SYNTH_NETLIST)] ? $env(SYNTH_NETLIST) : "build/mdp_slice/1_synth.v"}]
+set library_dir $build_dir/lib
 foreach vt {RVT LVT SLVT} {
     read_liberty {*}[lsort [glob $library_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib]]
 }
@@ -21,7 +25,7 @@ read_lef $platform_dir/lef/fakeregfile_64x64.lef
 flow_source $platform_dir/setRC.tcl
 
 # DESIGN
-read_rtl -top mdp_slice [lsort [glob rtl/*.v]]
+read_rtl -top mdp_slice [lsort [glob $rtl_dir/*.v]]
 
 # REGISTERS
 # Every register keeps its name and stores the value that the RTL names, also
@@ -48,7 +52,6 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 set_timing_derate -late -cell_delay 1.10
 
 # SYNTHESIS
-set build_dir build/syn
 file delete -force $build_dir/stages
 synthesize -effort high -stages $build_dir/stages
 set_timing_derate -late -cell_delay 1.05
@@ -96,5 +99,5 @@ if {$slvt_share > 0.32} {
 }
 
 # NETLIST
-file mkdir build/mdp_slice
-write_netlist build/mdp_slice/1_synth.v
+file mkdir [file dirname $netlist]
+write_netlist $netlist

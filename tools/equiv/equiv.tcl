@@ -7,10 +7,12 @@ set netlist [lindex $argv 0]
 # WORK FOLDER
 # The checker refuses paths through a symbolic link, and build is one, so every
 # path it sees is resolved first. Its inputs lie one folder below its own.
-set work [file normalize build/syn/equiv]
+set rtl_dir [expr {[info exists env(SYNTH_RTL_DIR)] ? $env(SYNTH_RTL_DIR) : "rtl"}]
+set synth_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/syn"}]
+set work [file normalize $synth_dir/equiv]
 file delete -force $work
 file mkdir $work/in
-set libraries [lsort [glob [file normalize build/syn/lib]/*.lib]]
+set libraries [lsort [glob [file normalize $synth_dir/lib]/*.lib]]
 lappend libraries $env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
 # SCAN
@@ -27,7 +29,7 @@ foreach library $libraries {
 if {$scanned} {
     lappend command --remove-port e_scan_out
 }
-exec {*}$command {*}[lsort [glob rtl/*.v]] >@stdout 2>@stderr
+exec {*}$command {*}[lsort [glob $rtl_dir/*.v]] >@stdout 2>@stderr
 
 # NETLIST COPY
 # With scan stitched, e_scan_out is driven by the chains, which the reference
@@ -50,11 +52,11 @@ close $handle
 # HINTS
 # The stages of synthesis only guide the search, so a check without them is
 # slower but no weaker.
-set hints [file isdirectory build/syn/stages]
+set hints [file isdirectory $synth_dir/stages]
 if {$hints} {
-    file copy build/syn/stages $work/in/stages
+    file copy $synth_dir/stages $work/in/stages
 } else {
-    puts "no stages of synthesis in build/syn/stages, so the check runs without hints"
+    puts "no stages of synthesis in $synth_dir/stages, so the check runs without hints"
 }
 
 # JOB
@@ -85,8 +87,8 @@ if {[catch {exec eqcheck --config job.yaml >@stdout 2>@stderr} message options]}
 }
 set seconds [expr {[clock seconds] - $start}]
 if {$status == 0} {
-    puts "EQUIVALENT: $netlist against rtl/ in $seconds s"
+    puts "EQUIVALENT: $netlist against $rtl_dir/ in $seconds s"
 } else {
-    puts "NOT PROVEN (exit $status): $netlist against rtl/ in $seconds s, see $work/eqcheck.log"
+    puts "NOT PROVEN (exit $status): $netlist against $rtl_dir/ in $seconds s, see $work/eqcheck.log"
 }
 exit $status
