@@ -1,8 +1,13 @@
 SIM_DIR     := build/tb
 SIM_THREADS := 4
 SIM_PERIOD  := 0.941
-SIM_RTL     := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard sim/*.v))
-SIM_BENCH   := model/mdp_model_pkg.sv tb/mdp_slice_test_pkg.sv tb/mdp_slice_tb.sv
+
+# Source folders, which the ECO points at its patched copy
+SIM_RTL_DIR   := rtl
+SIM_MODEL_DIR := model
+SIM_TB_DIR    := tb
+SIM_RTL     := $(sort $(wildcard $(SIM_RTL_DIR)/*.v)) $(sort $(wildcard sim/*.v))
+SIM_BENCH   := $(SIM_MODEL_DIR)/mdp_model_pkg.sv $(SIM_TB_DIR)/mdp_slice_test_pkg.sv $(SIM_TB_DIR)/mdp_slice_tb.sv
 
 # One run a word, commas between its plusargs
 SIM_RUNS := test=workload test=credits test=pairing test=forwarding test=rows test=config test=gates \
@@ -41,7 +46,7 @@ bench: $(SIM_DIR)/verilator/mdp_slice_tb
 bench-poppy:
 	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top mdp_slice_tb --seed 1 $(SIM_BENCH) $(SIM_RTL),poppy-logs)
 
-$(SIM_DIR)/model/mdp_model_test: model/mdp_model_pkg.sv model/mdp_model_test.sv
+$(SIM_DIR)/model/mdp_model_test: $(SIM_MODEL_DIR)/mdp_model_pkg.sv $(SIM_MODEL_DIR)/mdp_model_test.sv
 	@mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --top-module mdp_model_test -Mdir $(SIM_DIR)/model -o mdp_model_test $^
 
@@ -49,4 +54,4 @@ model-test: $(SIM_DIR)/model/mdp_model_test
 	$<
 
 xcheck:
-	poppy sim $(POPPY_FLAGS) --top mdp_slice_xcheck_tb tb/mdp_slice_xcheck_tb.sv $(SIM_RTL)
+	poppy sim $(POPPY_FLAGS) --top mdp_slice_xcheck_tb $(SIM_TB_DIR)/mdp_slice_xcheck_tb.sv $(SIM_RTL)

@@ -4,6 +4,9 @@ VIEWS_ROUTED := $(VIEWS_DIR)/routed
 VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
 VIEWS_STAMP_DIR := $(VIEWS_DIR)/stamps
 HANDOFF_DIR := build/handoff
+# The routed results that the views are written from. A folder without layout
+# rules, such as the ECO's, is read as it stands and never remade.
+VIEWS_LAYOUT_DIR := $(LAYOUT_DIR)
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
 # The views are written again when these rules change, since they add the note.
@@ -48,12 +51,12 @@ endef
 # database is copied last, since the other files follow it.
 $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
 
-$(eval $(call views_stamp,routed,$(addprefix $(LAYOUT_DIR)/,$(ROUTED_FILES))))
+$(eval $(call views_stamp,routed,$(addprefix $(VIEWS_LAYOUT_DIR)/,$(ROUTED_FILES))))
 
 $(VIEWS_ROUTED)/6_final.odb: $(VIEWS_STAMP_DIR)/routed.sha256
 	@mkdir -p $(VIEWS_ROUTED)
 	@rm -f $@
-	cp $(addprefix $(LAYOUT_DIR)/,$(ROUTED_FILES)) $(VIEWS_ROUTED)/
+	cp $(addprefix $(VIEWS_LAYOUT_DIR)/,$(ROUTED_FILES)) $(VIEWS_ROUTED)/
 	@sed 's|  .*/|  |' $< | (cd $(VIEWS_ROUTED) && sha256sum --quiet -c) \
 	  || { rm -f $@; echo "the routed results changed while they were copied"; exit 1; }
 
@@ -165,11 +168,12 @@ $(VIEWS_DIR)/check_abutment.txt: $(VIEWS_STAMP_DIR)/check_abutment.sha256
 # Runs on every call, so that a damaged view is read as it stands.
 CHECK_HANDOFF_INPUTS = $(VIEWS_DIR)/mdp_slice.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mdp_slice_$(corner).lib) \
   $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/mdp_slice_$(mode).sdc) $(VIEWS_DIR)/mdp_slice_pins.csv \
-  $(VIEWS_ROUTED)/6_final.v $(LAYOUT_DIR)/6_final.def
+  $(VIEWS_ROUTED)/6_final.v $(VIEWS_LAYOUT_DIR)/6_final.def
 
 check-handoff: $(CHECK_HANDOFF_INPUTS)
 	@python3 scripts/check_handoff.py --views $(VIEWS_DIR) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" \
-	  --netlist $(VIEWS_ROUTED)/6_final.v --def $(LAYOUT_DIR)/6_final.def --limits $(VIEWS_LIMITS) \
+	  --netlist $(VIEWS_ROUTED)/6_final.v --def $(VIEWS_LAYOUT_DIR)/6_final.def --limits $(VIEWS_LIMITS) \
+	  --note "$(VIEWS_NOTE)" \
 	  > $(VIEWS_DIR)/check_handoff.txt; status=$$?; cat $(VIEWS_DIR)/check_handoff.txt; exit $$status
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
