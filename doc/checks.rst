@@ -171,3 +171,76 @@ bench, before they were trusted:
      - none; the model with array writes at issue + 4, with
        ``+max_errors=1000``
      - 39 mismatches, run fails (it printed BENCH PASS before)
+
+Release 1.1
+-----------
+
+The ECO stage leaves its results in ``build/eco/layout`` with the file set of
+the 1.0 layout folder, its chain report included. We run the same checks on
+them through the 1.0 rules, which take the ECO's folders as make variables,
+and keep every result under ``build/eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - runs
+   * - ``eco-own-checks``
+     - ``check-clock``, ``check-vt``, ``check-ports`` and ``check-scan`` on
+       the ECO layout (also one at a time as ``eco-check-clock`` and so on)
+   * - ``eco-handoff``
+     - the abstract, the SS, TT and FF models, the func and shift SDCs, the
+       pin table and the hand-off folder, each view with the note of
+       ``make eco-handoff``
+   * - ``eco-check-views``, ``eco-check-abutment``, ``eco-check-handoff``
+     - the 1.0 checks of the same names on the ECO's views
+   * - ``check-eco-views``
+     - the ECO's abstract and pin table against the committed 1.0 ones
+   * - ``eco-xcheck``, ``eco-model-test``
+     - the reset check and the model's known answers on the patched copy in
+       ``build/eco/src``
+   * - ``eco-project-checks``
+     - all of the above, each step run even when another fails
+   * - ``update-eco-views``
+     - copies the ECO's committed views to ``eco/views``
+
+Every ``eco-`` target holds the ECO layout's results with ``-o``, so it reads
+them as they stand and never starts the ECO stage, whichever folder
+``ECO_LAYOUT_DIR`` names. ``check-scan`` and ``check-ports`` read the chain
+lengths and output polarities from the ECO's chain report, so the chain that
+grows from 427 to 428 flops and changes polarity at ``e_scan_out`` needs no
+change to them.
+
+The ECO moves no port and keeps the outline, so ``check-eco-views`` holds
+the ECO's ``mdp_slice.lef`` and ``mdp_slice_pins.csv`` to the committed
+``views/`` copies line for line, the generated-by line aside. It prints every
+line that differs with the pin it belongs to, and fails on any difference, on
+a missing file and on a file without the note. It was seen to fail on a copy
+of the abstract with ``e_fill_data[0]`` moved up by 0.256 um:
+
+.. code-block:: text
+
+     committed line 546 (PIN e_fill_data[0]): RECT  163.814 1.088 164.214 1.12 ;
+     built     line 546 (PIN e_fill_data[0]): RECT  163.814 1.344 164.214 1.376 ;
+   FAIL mdp_slice.lef differs from the committed view in 1 of its 12297 lines (1 of 12297 built)
+   pass mdp_slice_pins.csv: 1520 lines equal
+   FAIL
+
+It also failed on a pin table with the offset of ``e_fill_data[0]`` changed,
+on a file without its first line and on a missing file.
+
+The ECO's results did not exist when these targets were written, so they
+were run on a copy of the 1.0 results standing in for them
+(``ECO_LAYOUT_DIR`` and ``ECO_OUT_DIR`` name the folders). Every check passed
+with the 1.0 figures, and the views matched the 1.0 views below their first
+line. The reset check and the model test ran on the patched RTL and the
+unpatched model and bench of that time.
+
+The ECO's sign-off configuration plants the damaged inputs of the 1.0 list in
+the ECO's own files: the routed netlist turned SLVT, the slow clock leaf, the
+swapped chain positions, the port fed to an AND gate, the late setup arc, the
+long hold arc and the moved LEF pin. One more moves the same LEF pin for
+``check-eco-views``. Make passes no ``-o`` on to the recursive call behind
+each ``eco-`` target, so a fault on a view names the views and the routed
+copy to hold in ``ECO_HOLD`` instead. On the stand-in all eight were caught.

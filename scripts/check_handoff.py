@@ -688,14 +688,16 @@ def check_table(path, ports, signals, edges, entries, clocks, modes):
 
 
 # FILE HEADERS AND PORTABILITY
-def check_portable(path, opening, closing):
+def check_portable(path, opening, closing, note):
     with open(path, errors="replace") as handle:
         text = handle.read()
     first = text.split("\n", 1)[0]
     name = os.path.basename(path)
-    result(first == f"{opening} {NOTE}{closing}" and "generated-by" not in text,
-           f"{name} begins with the note of make handoff" + ("" if first.startswith(opening + " Generated")
-                                                             else f", not with {first[:60]!r}"))
+    maker = re.search(r"\bby (make \S+)", note)
+    maker = maker.group(1) if maker else "its target"
+    result(first == f"{opening} {note}{closing}" and "generated-by" not in text,
+           f"{name} begins with the note of {maker}" + ("" if first.startswith(opening + " Generated")
+                                                        else f", not with {first[:60]!r}"))
     roots = {"/opt", "/var", "/work", "/home", "/tmp", "/root", os.path.expanduser("~"), os.getcwd()}
     path_pattern = "|".join(re.escape(root) for root in sorted(roots) if root not in ("", "/"))
     machine = re.findall(rf"(?<![\w.])(?:{path_pattern})(?:/[^\s\"'}}\]]*)?", text)
@@ -717,6 +719,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--top", default="mdp_slice")
+    parser.add_argument("--note", default=NOTE)
     arguments = parser.parse_args()
     corners, modes = arguments.corners.split(), arguments.modes.split()
     views = arguments.views
@@ -745,7 +748,7 @@ def main():
 
     for suffix, opening, closing in [(".lef", "#", "")] + [(f"_{corner}.lib", "/*", " */") for corner in corners] + \
             [(f"_{mode}.sdc", "#", "") for mode in modes] + [("_pins.csv", "#", "")]:
-        attempt(view(suffix), check_portable, view(suffix), opening, closing)
+        attempt(view(suffix), check_portable, view(suffix), opening, closing, arguments.note)
 
     lef = attempt(view(".lef"), check_lef, view(".lef"), top, die, def_pins, ports)
 
