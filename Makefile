@@ -85,7 +85,15 @@ eco-src: $(ECO_SRC)/applied
 
 include tools/eco.mk
 
-.PHONY: all ci update-views eco-src eco-src-hash signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+# The ECO's picture marks each cell that the change added.
+ECO_PICTURES := doc/images/mdp_slice_eco.png doc/images/mdp_slice_eco_close.png
+
+eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
+	klayout -zz -rd def_file=$(ECO_LAYOUT_DIR)/6_final.def -rd gds_file=$(ECO_LAYOUT_DIR)/6_final.gds \
+	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
+
+.PHONY: all ci update-views eco-src eco-src-hash eco-picture signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with
