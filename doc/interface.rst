@@ -273,7 +273,9 @@ and writes its rows at E7. The stall counter does not count and keeps its
 value. The bit changes only the edges at which commands issue and return their
 credits, and the counter: for a stream that no reset cuts, the array holds the
 same rows after the stream with the bit at 1 as with the bit at 0, and every
-EXTRACT and read returns the same data in the same order. A stream of
+EXTRACT, and every read of registers 0 and 1, returns the same data in the
+same order. Reads of the stall counter and of issue control itself differ,
+since they show the counter held and the bit. A stream of
 pairable two-vector groups still issues one group a cycle, one at each edge
 instead of two at every other edge.
 

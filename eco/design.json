@@ -47,6 +47,7 @@
    "+test=config",
    "+test=gates",
    "+test=reset",
+   "+test=issue_control",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ],
