@@ -29,15 +29,30 @@ signoff-full: gds handoff
 # measure, on the routed layout and its views.
 project-checks: gds check-floorplan own-checks check-views check-abutment check-handoff xcheck model-test
 
-# The whole sign-off from a clean checkout: layout to GDS, the sign-off
-# command, the project's own checks and the hand-off views. Every step runs
-# even when an earlier one fails, and the target fails if any did.
-signoff:
+# Release 1.0 alone: layout to GDS, the sign-off command, the project's own
+# checks and the hand-off views. Every step runs even when an earlier one
+# fails, and the target fails if any did.
+signoff-1.0:
 	@failed=""; \
 	for step in signoff-full project-checks handoff; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The whole sign-off of the current release from a clean checkout. The 1.0
+# layout is rebuilt and held to the hash of its release build, the ECO of
+# release 1.1 runs on it, the sign-off command runs the ECO configuration in
+# full at the release bars, and the project's own checks run on the ECO
+# layout and its views. The 1.0 views are held to their own rebuild as well.
+signoff:
+	@failed=""; \
+	for step in eco-start eco-signoff-full eco-project-checks signoff-1.0-views; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-1.0-views: handoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,rebuilt -j $(SIGNOFF_CORES) --out build/signoff/views_1.0
 
 # COMMITTED VIEWS
 # The abstract, the timing models and the pin table are kept in views/, and
@@ -52,7 +67,7 @@ update-views: handoff
 # CONTINUOUS INTEGRATION
 # Function on the RTL, the flow through placement, equivalence of the placed
 # netlist, the constraints on the placed design, and the floorplan targets.
-ci: signoff-function signoff-mutants place equiv-place signoff-early check-floorplan
+ci: signoff-function signoff-mutants eco-signoff-function eco-signoff-mutants place equiv-place signoff-early check-floorplan
 
 equiv-place: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/3_place.v
@@ -85,6 +100,25 @@ eco-src: $(ECO_SRC)/applied
 
 include tools/eco.mk
 
+# The start must be the 1.0 routed layout byte for byte. eco/start.sha256
+# holds the hash of build/mdp_slice/6_final.def as make gds wrote it at the
+# release 1.0 commit 3cc5957.
+eco-start: $(LAYOUT_DIR)/6_final.def
+	sha256sum --strict -c eco/start.sha256
+
+# SIGN-OFF OF RELEASE 1.1
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+eco-signoff-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/eco_function
+
+eco-signoff-mutants: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/eco_mutants
+
+eco-signoff-full: eco-layout eco-synth eco-src
+	$(MAKE) --no-print-directory eco-handoff
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES)
+
 # The ECO's picture marks each cell that the change added.
 ECO_PICTURES := doc/images/mdp_slice_eco.png doc/images/mdp_slice_eco_close.png
 
@@ -93,7 +127,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
 	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
 
-.PHONY: all ci update-views eco-src eco-src-hash eco-picture signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+.PHONY: all ci update-views eco-src eco-src-hash eco-picture eco-start eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with
@@ -150,7 +184,13 @@ update-eco-views: eco-handoff
 	@mkdir -p $(ECO_COMMITTED_VIEWS_DIR)
 	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS_DIR)/
 
-# Patched RTL and model
+# Patched RTL and model. The bench runs are those of the ECO's design
+# description.
+ECO_SIM_RUNS = $(shell python3 -c 'import json; print(" ".join(p.lstrip("+").replace(" +", ",") for p in json.load(open("eco/design.json"))["bench"]["plusargs"]))')
+
+eco-bench: eco-src
+	@+$(ECO_MAKE) $(ECO_SIM_VARIABLES) 'SIM_RUNS=$(ECO_SIM_RUNS)' bench
+
 eco-xcheck eco-model-test: eco-src
 	@+$(ECO_MAKE) $(ECO_SIM_VARIABLES) $(@:eco-%=%)
 
@@ -163,5 +203,5 @@ eco-project-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: $(ECO_OWN_CHECKS) $(ECO_VIEW_CHECKS) eco-own-checks eco-handoff check-eco-views update-eco-views eco-xcheck \
+.PHONY: eco-bench $(ECO_OWN_CHECKS) $(ECO_VIEW_CHECKS) eco-own-checks eco-handoff check-eco-views update-eco-views eco-xcheck \
   eco-model-test eco-project-checks
