@@ -46,7 +46,7 @@ signoff-1.0:
 # layout and its views. The 1.0 views are held to their own rebuild as well.
 signoff:
 	@failed=""; \
-	for step in eco-start eco-signoff-full eco-project-checks signoff-1.0-views; do \
+	for step in eco-start eco-signoff-full eco-project-checks eco-layers signoff-1.0-views; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -106,6 +106,10 @@ include tools/eco.mk
 eco-start: $(LAYOUT_DIR)/6_final.def
 	sha256sum --strict -c eco/start.sha256
 
+# The nets and metal layers whose wiring the ECO changed.
+eco-layers: $(ECO_LAYOUT_DIR)/6_final.def
+	@python3 scripts/eco_layers.py $(LAYOUT_DIR)/6_final.def $< | tee $(ECO_LAYOUT_DIR)/reports/eco_layers.txt
+
 # SIGN-OFF OF RELEASE 1.1
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
@@ -127,7 +131,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
 	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
 
-.PHONY: all ci update-views eco-src eco-src-hash eco-picture eco-start eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+.PHONY: all ci update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with

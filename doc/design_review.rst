@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed by reading and arithmetic against the requirements,
-once before design work (R1 to R11) and once more after the layout was signed
-off (R12 to R14). Each finding below was shown with a failing case. The first
+once before design work (R1 to R11), once more after the layout was signed
+off (R12 to R14), and once for the release 1.1 change (C1 to C5), before that
+work was done. Each finding below was shown with a failing case. The first
 review's fixes went into the plan before the RTL was written; the second
 review's went into the specification, the reference model and the testbench,
 and the RTL needed none. The last column names the testbench run
@@ -146,3 +147,63 @@ and the RTL needed none. The last column names the testbench run
      - ``config`` run (a disable at every distance from 0 to 8 behind a group,
        groups and extracts behind it); ``pairing`` run (disabled cores pair
        and conflict)
+   * - C1
+     - Editing the change into ``rtl/`` loses the start: ``make gds`` no longer
+       rebuilds the 1.0 layout, the lock check fails on every landing, a frozen
+       table in the 1.0 configuration compares the start with itself, and
+       ``make update-views`` writes the 1.0 views again.
+     - high
+     - ``rtl/``, ``model/``, ``tb/``, the flow scripts and the 1.0
+       configuration keep their 1.0 text. The RTL, model and bench changes
+       are patches in ``eco/`` that ``make eco-src`` applies to a copy in
+       ``build/eco/src``. The ECO has its own configuration, build folder,
+       views (``eco/views``) and rebuilt entries.
+     - lock check; ``make eco-start`` (the start's DEF against the hash of a
+       rebuild at 3cc5957); the ECO configuration's frozen check (r19, r20)
+   * - C2
+     - ``pair`` selects the D inputs of 392 lane and half-sum flops and three
+       clock-gate enables in each column. Copying the cones of every register
+       whose function changed re-implements the operand select, and a
+       narrower copy leaves the columns pairing while the issue logic does
+       not.
+     - high
+     - The change is made where it starts: the new flop with its decode and
+       reset, one gate on the one net that marks two two-vector groups (it
+       feeds the pair, the credit and the conflict terms), and bit 0 of the
+       read value. Every other register keeps its start cone.
+     - equivalence of the ECO netlist with the resynthesized patched RTL
+       (6,836 registers); the ECO's cell counts against their goals (r19,
+       r20)
+   * - C3
+     - The routed start carries fill and decap on every free site, so with
+       every start cell locked the new cells cannot be legalized.
+     - high
+     - Fill and decap are taken out in a window around the change, every
+       start cell stays locked through placement, and fill goes back after
+       routing. The frozen check leaves fill out of its items, so no fill
+       name is listed as an exception.
+     - frozen check with placement kept; the counts without fill in the ECO
+       report (r19, r20)
+   * - C4
+     - The new flop lengthens one scan chain by one per slice and four per
+       unit and shifts every bit behind it, so patterns built from the 1.0
+       chain table fail.
+     - high
+     - The integration notes and the 1.1 release notes carry the new chain
+       table (chain 9, 428 flops per slice, 1,712 per unit, output now true
+       at ``e_scan_out[9]``) as something integration takes again.
+     - scan shift check on the ECO layout (all 16 chains); the chain table in
+       the integration notes
+   * - C5
+     - Two timing statements of the change were wrong: with the bit at 1 a
+       reset first sampled at the second group's E5 discards that group,
+       while with the bit at 0 the pair wrote it; and a CONFIG always issues
+       from the pending stage, so no group is pending when it issues.
+     - medium
+     - The interface states that contents match only for streams that no
+       reset cuts, and that the command behind a CONFIG pairs or not under
+       the new value at the next edge.
+     - ``issue_control`` run (resets first sampled at E3 to E6 of a pair's
+       second group under both values, rows read back; CONFIG directly ahead
+       of a pair)
+

@@ -10,6 +10,13 @@ layout changes. ``make handoff`` writes the views into ``build/handoff/``, and
 ``make check-handoff`` reads them the way the chip does and prints what it
 finds.
 
+Release 1.1 is a functional ECO on the 1.0 layout. It keeps the outline, the
+pins, the abutment and the clock tree, and adds configuration register 3
+(issue control). ``make eco-handoff`` writes its views into
+``build/eco/handoff/``, and the committed ones are in ``eco/views/``. The
+section Release 1.1 below lists what the chip takes again. Figures in these
+notes are those of release 1.0 unless a table says otherwise.
+
 Abutment
 --------
 
@@ -50,6 +57,15 @@ Unit controller
   deskew them before assembling a 512-bit row.
 * Hold ``n_rst_n`` low for at least 8 cycles, with ``w_cmd_valid`` low, and
   give all four slices the same reset in the same cycle.
+* Write issue control (register 3, release 1.1) by broadcast, so that the four
+  slices of a unit agree. A targeted write leaves them with different values
+  of the pairing-disable bit. The credit count stays right, because every
+  slice returns exactly one credit per command at that command's own issue
+  edge, but a pairable command then issues at its E1 in one slice and at its
+  E2 in another, so the credits of slices 1 to 3 are no longer slice 0's
+  delayed by k cycles, and their stall counters differ. Operands, returns on
+  ``n_ext_*`` and the array's contents keep their timing and values, because
+  operands are captured at E0 and EXTRACT and CONFIG never pair.
 
 Pins
 ----
@@ -296,8 +312,8 @@ across the unit.
 
 The first edge in reset is the edge after the one that first samples
 ``n_rst_n`` low. It discards every command in the queue and the pipeline, and
-returns the configuration registers, the stall counter, ``n_credit`` and
-``n_ext_valid`` to their reset values. The accumulator array has no reset and
+returns the configuration registers (issue control to 0, pairing enabled),
+the stall counter, ``n_credit`` and ``n_ext_valid`` to their reset values. The accumulator array has no reset and
 keeps its rows, except that the group due at that edge is still written. The
 pass-through ports and the instance index keep running in reset, so a unit
 reset does not disturb fill traffic to the cores.
@@ -316,21 +332,30 @@ that enter at slice 0 and leave at slice 3. ``n_scan_en`` high shifts every
 flop on ``clk``, and shift runs at up to 250 MHz (4.0 ns, the ``shift`` mode).
 Functional operation needs ``n_scan_en`` low.
 
-.. list-table:: Chain lengths (chain report of the routed layout)
+.. list-table:: Chain lengths, release 1.1 (chain report of the ECO layout)
    :header-rows: 1
 
    * - chains
      - flops a slice
      - flops a unit
      - bit at ``e_scan_out`` of one slice
-   * - 0 to 2
+   * - 0 to 2, 9
      - 428
      - 1,712
      - true
-   * - 3 to 15
+   * - 3 to 8, 10 to 15
      - 427
      - 1,708
      - inverted
+
+Release 1.1 puts its issue-control flop into chain 9, at position 13 between
+``u_port_regs.next_inst_idx[1]`` and
+``column[0].u_column.lane[1].u_lane.byte_lane[0].product_low[8]``. Chain 9
+grew from 427 to 428 flops a slice (1,708 to 1,712 a unit), its bit at
+``e_scan_out[9]`` changed from inverted to true, and every flop behind
+position 13 moved one place down the chain and changed its polarity. In
+release 1.0 chain 9 had 427 flops and delivered its bit inverted; the other
+fifteen chains are unchanged.
 
 Every scan flop inverts, so a chain of odd length delivers the shifted bit
 inverted. Over a unit of four slices every chain has an even length and
@@ -402,6 +427,27 @@ The west and east ports meet flops only, through port buffers (the port
 structure check), so their arcs do not pass through an SRAM. The clock
 insertion delay does not rest on the SRAM view either, because its earliest
 and latest sinks are registers and the SRAM clock pins arrive between them.
+
+Release 1.1
+-----------
+
+The ECO added seven cells (the issue-control flop and six gates), removed,
+moved and resized none, and routed 18 nets again on M1 to M4. What the chip
+takes again:
+
+* the Liberty models in ``eco/views/`` (SS, TT, FF), written again from the
+  ECO layout. Their leakage rose by 10.8 nW at SS, 0.8 nW at TT and 0.6 nW at
+  FF, and the check of their port arcs against the flat ECO layout passes at
+  every corner;
+* the netlist, the SPEF and the GDS from ``make eco-handoff``;
+* the scan chain table above. The unit's patterns for chain 9 must be
+  generated again, since its length, its output polarity and the place of
+  every bit behind position 13 changed;
+* register 3 in the controller's configuration software.
+
+The abstract LEF and the pin table of release 1.1 equal those of release 1.0
+line for line below their generated-by line (``make check-eco-views``), so
+the chip's floorplan, pin assignment and abutment stand as they are.
 
 Hand-off views
 --------------

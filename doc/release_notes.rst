@@ -6,7 +6,8 @@ Release 1.0
 
 Release 1.0 hands the MDP slice to chip integration: the hard block of
 164.214 x 82.080 um that the chip places 64 times, with its views and the
-record of what was run on it. It is the commit tagged ``v1.0``. Its layout
+record of what was run on it. It is commit 3cc5957; the repository keeps no
+tags, so releases are named by their commit. Its layout
 is the one of commit 8e2fd3c, which ``make gds`` rebuilds exactly from the
 committed files, and ``make signoff`` from a clean checkout of the release
 commit signs it off (run r17).

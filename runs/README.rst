@@ -181,7 +181,7 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - ``r16_skew_and_south_edge.rst``
    * - r17
      - 3cc5957
-     - release 1.0: ``make signoff`` from a clean checkout of ``v1.0``; SIGNOFF PASS with 31 checks, views held, record held, every project check passes; DRC draws 2 to 5 clean
+     - release 1.0: ``make signoff`` from a clean checkout of 3cc5957; SIGNOFF PASS with 31 checks, views held, record held, every project check passes; DRC draws 2 to 5 clean
      - +31.5
      - 0
      - +12.5

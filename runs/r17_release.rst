@@ -1,8 +1,9 @@
 r17: release 1.0 from a clean checkout
 ======================================
 
-``make signoff`` in a fresh clone of the release commit 3cc5957 (tag
-``v1.0``), with an empty build folder and the locked limits beside it, ended
+``make signoff`` in a fresh clone of the release commit 3cc5957 (a local tag
+``v1.0`` named it then; tags do not land, so the commit names the release),
+with an empty build folder and the locked limits beside it, ended
 with exit 0 in 37 minutes. It rebuilt the layout of 8e2fd3c, wrote the
 hand-off views, ran the sign-off command on them and ran every project
 check:
