@@ -235,12 +235,16 @@ were run on a copy of the 1.0 results standing in for them
 (``ECO_LAYOUT_DIR`` and ``ECO_OUT_DIR`` name the folders). Every check passed
 with the 1.0 figures, and the views matched the 1.0 views below their first
 line. The reset check and the model test ran on the patched RTL and the
-unpatched model and bench of that time.
+unpatched model and bench of that time. On the ECO layout itself (run r19)
+every one of these targets passed, with chain 9 at 428 flops and a true
+output, and the abstract and pin table equal to 1.0's below their first line.
 
 The ECO's sign-off configuration plants the damaged inputs of the 1.0 list in
 the ECO's own files: the routed netlist turned SLVT, the slow clock leaf, the
 swapped chain positions, the port fed to an AND gate, the late setup arc, the
 long hold arc and the moved LEF pin. One more moves the same LEF pin for
-``check-eco-views``. Make passes no ``-o`` on to the recursive call behind
+``check-eco-views``, and a ninth, a patch of the patched copy that ignores the
+pairing-disable bit, must fail the bench. The faults check caught all nine on
+the ECO layout in r19. Make passes no ``-o`` on to the recursive call behind
 each ``eco-`` target, so a fault on a view names the views and the routed
 copy to hold in ``ECO_HOLD`` instead. On the stand-in all eight were caught.

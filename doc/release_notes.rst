@@ -1,6 +1,88 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds issue control to the slice: configuration register 3,
+reserved in 1.0, holds a pairing-disable bit (bit 0, reset 0). With the bit
+at 1 no two groups pair, every group issues alone at its E2 and returns its
+credit at its own issue edge, and the stall counter holds. Throughput of a
+stream of pairable two-vector groups stays one group a cycle (1,000 per
+1,000 cycles with the bit at 1 and at 0, bench run ``issue_control``), and
+the locked goal of 990 four-vector groups per 1,000 cycles still gives
+1,000. The interface gives the rules, including the reset case in which the
+bit decides whether a group is kept.
+
+The change is a functional ECO on the release 1.0 routed database. The 1.0
+sources stay in the repository and rebuild the 1.0 layout byte for byte; the
+RTL, model and bench changes are patches in ``eco/``.
+
+ECO
+^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal, set before the ECO ran
+     - ECO (run r19)
+   * - cells added
+     - 7 to 11
+     - 7 (one flop, six gates)
+   * - cells removed
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - cells resized
+     - recorded
+     - 0
+   * - nets routed again
+     - 18 to 26
+     - 18, on M1 to M4
+   * - fill and decap (not counted above)
+     -
+     - 606 taken out and 604 put back in a 10.3 x 12.1 um window
+
+The frozen check passes against the 1.0 layout: ports, pins, pin order,
+outline, placement and clock tree are unchanged but for the new flop's clock
+pin. The ECO netlist is proved equal to the resynthesized patched RTL. Timing
+at sign-off: setup +31.5 ps at SS, hold +11.9 ps at FF (1.0: +31.5 and
++12.5), shift met at SS and FF. Every other target keeps its 1.0 figure
+(README, Targets and results).
+
+What integration takes again
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The Liberty models in ``eco/views/``, the netlist, the SPEF and the GDS
+  (``make eco-handoff``). The abstract LEF and the pin table are unchanged
+  below their generated-by line.
+* The scan chain table: the issue-control flop is in chain 9 at position 13.
+  Chain 9 is now 428 flops a slice and 1,712 a unit (1.0: 427 and 1,708),
+  and its bit at ``e_scan_out[9]`` of one slice is now true (1.0: inverted).
+  Every flop of chain 9 behind position 13 moved one place, so the unit's
+  patterns for chain 9 must be generated again. The other fifteen chains are
+  unchanged.
+* Register 3 in the controller's software. Write it by broadcast: a targeted
+  write leaves the slices of a unit with different values, which changes
+  their issue edges and credit timing but not the count (integration notes,
+  Unit controller).
+
+Known limits and not run
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Those of release 1.0 below hold for 1.1 too. In addition:
+
+* The frozen check leaves fill and decap out of its items and fails an
+  exception that matches no change, so no fill prefix is listed, although
+  the change's plan asked for one.
+* The DRC sample of the ECO run covers 36 windows; whether it includes the
+  window of the change is not reported.
+* No flat timing of abutted 1.1 netlists; the abutment check used the 1.1
+  models.
+
 Release 1.0
 -----------
 

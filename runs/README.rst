@@ -199,3 +199,14 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,630
      - ``r18_head_after_release.rst``
+   * - r19
+     - 97298cf
+     - release 1.1 ECO on the 1.0 layout (start hash equal to a rebuild at 3cc5957): 7 cells added, 18 nets routed again; sign-off with ``--record``: every check passes but a goal of ours that repeated a figure (mended); frozen 7 of 7, equivalence with the patched RTL, faults 9 of 9; every own check passes on the ECO layout
+     - +31.5
+     - 0
+     - +11.9
+     - 2
+     - 0
+     - 5,631
+     - ``r19_eco_pairing_disable.rst``
+

@@ -13,3 +13,17 @@ mdp_slice,setup_slack_ns,0.031549
 mdp_slice,synth_cells,30192
 mdp_slice,timed_endpoints,29826
 mdp_slice,wire_length_um,280484
+mdp_slice-eco,bench_cycles,4353
+mdp_slice-eco,bench_groups_per_kcycle,1000
+mdp_slice-eco,cell_area_um2,5631.13
+mdp_slice-eco,core_area_um2,13178.9
+mdp_slice-eco,die_area_um2,13478.7
+mdp_slice-eco,excepted_endpoints,0
+mdp_slice-eco,exceptions,2
+mdp_slice-eco,hold_slack_ns,0.011935
+mdp_slice-eco,period_ns,0.941
+mdp_slice-eco,power_mw,87.5474
+mdp_slice-eco,setup_slack_ns,0.031549
+mdp_slice-eco,synth_cells,30302
+mdp_slice-eco,timed_endpoints,29830
+mdp_slice-eco,wire_length_um,280517

@@ -47,7 +47,8 @@ workload = "test=workload"
 # Set from the size of the change before the ECO stage ran (derivation in
 # the release 1.1 run record): one flop and six gates, 18 nets whose pins
 # change, and up to four repair buffers with two nets each, should a repair
-# round open on the new paths.
+# round open on the new paths. The frozen check records cells_resized among
+# its figures, with no bound.
 [[goal]]
 figure = "cells_added"
 min = 7
@@ -65,10 +66,6 @@ max = 0
 figure = "nets_rerouted"
 min = 18
 max = 26
-
-[[goal]]
-figure = "cells_resized"
-value = "cells_resized"
 
 # HAND-OFF VIEWS
 [[rebuilt]]

@@ -12,80 +12,104 @@ with one register stage.
 
 ![routed slice](doc/images/mdp_slice_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off: `make signoff` from a clean checkout of the
-release commit, tagged `v1.0`, gave SIGNOFF PASS with every check of the
-sign-off command, both goals, twelve planted faults caught and the committed
-views held to the rebuilt ones, and passed every project check (run r17).
-[doc/release_notes.rst](doc/release_notes.rst) lists what the release holds,
-its known limits and what was not run.
+Release 1.1 adds issue control: configuration register 3, reserved in 1.0,
+holds a pairing-disable bit (bit 0, reset 0), with which the controller makes
+every two-vector group issue alone. The change came after release 1.0 had
+gone to chip integration, so it is a functional ECO on the 1.0 routed
+database, not a new layout:
+
+- The 1.0 RTL, model, bench, flow scripts and sign-off configuration keep
+  their 1.0 text, so `make gds` still rebuilds the 1.0 layout byte for byte
+  (`make eco-start` holds its DEF to the hash of a rebuild at 3cc5957). The
+  RTL, model and bench changes are patches in `eco/`, which `make eco-src`
+  applies to a copy in `build/eco/src`.
+- The ECO stage (`flow/eco_change.tcl`, `make eco-layout`) adds seven cells
+  (the issue-control flop and six gates), removes, moves and resizes none,
+  and routes 18 nets again on M1 to M4. The flop joins scan chain 9 (now 428
+  flops, output true) and hangs on the nearest leaf of the ungated clock
+  tree. Its picture, with each new cell framed, is
+  [doc/images/mdp_slice_eco.png](doc/images/mdp_slice_eco.png) (close-up:
+  [doc/images/mdp_slice_eco_close.png](doc/images/mdp_slice_eco_close.png)).
+- The ECO has its own sign-off configuration
+  (`signoff/mdp_slice_eco.toml`, same locked limits) with a frozen table on
+  the 1.0 layout and goals on the ECO's counts, and its own views in
+  `eco/views/`. The abstract and pin table equal 1.0's below their
+  generated-by line.
+
+Release 1.1 is the commit whose README first carries this section. `make
+signoff` from a clean checkout of it rebuilds the 1.0 layout, applies the
+ECO and runs the ECO configuration in full at the release bars
+(`--release`) and every own check on the ECO layout; run r20 is that run, and
+its record and verdict land in the commit after the release. The ECO's
+development run r19 passed every check but one goal that the configuration
+wrongly repeated (mended), so the figures below are r19's.
+
+Release notes for both releases: [doc/release_notes.rst](doc/release_notes.rst).
+To rebuild release 1.0 exactly, check out commit 3cc5957 and run `make gds`
+(or `make signoff` there for its whole sign-off).
 
 ## Targets and results
 
-The layout of commit `8e2fd3c` is the release layout. Its figures come from
-run r16 (the sign-off command with `--record` on that layout, and the
-project's own checks), and run r17 gave the same figures from a clean
-checkout of the release commit `3cc5957`. Later commits leave the layout
-byte-identical, and run r18 signed off main at `9fcda5f` with the same
-figures. Runs are listed in
+Release 1.1 figures come from run r19 (the sign-off command with `--record`
+on the ECO layout of 97298cf, and the ECO's own checks) . Release 1.0
+figures come from r16 and r17. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 | +31.5 ps | r16 |
-| hold, `func`, FF, 10 ps uncertainty | >= 0 | +12.5 ps | r16 |
-| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,531 ps, +12.5 ps | r16 |
-| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | r16 (bench) |
-| die area, frozen outline | 13,478 to 13,479 um2 | 13,478.7 um2 (164.214 x 82.080 um) | r16 |
-| clock insertion delay at SS, SRAM pins included | <= 350 ps | 149.4 to 211.2 ps | r16 (own check) |
-| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 61.8 ps | r16 (own check) |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.25%, VSS 1.23% | r16 |
-| SLVT share of cells | <= 32% | 6.4% | r16 (own check) |
-| outline, north edge to height | 2:1 | 2.001 | r16 (own check) |
-| utilization at the floorplan (routed) | 53% | 53.3% (57.6%) | r16 |
-| pins: west and east at identical offsets, nothing south | | 372 pairs identical, 0 south | r16 (own check) |
-| signal routing layers | M1 to M7 | M2 to M7 | r16 |
-| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 1.1 ps worst | r16 (own check) |
-| two abutted slices, east to west, models only, every corner | >= 0 | setup +364.7 ps, hold +107.6 ps | r16 (own check) |
-| hand-off views as the chip reads them | | 59 items pass | r16 (own check) |
-| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | r16 |
-| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,192 cells after synthesis, 6,835 flops, 16 lanes | r16 |
-| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | r16 |
-| coverage, mutants | | 100% lines and branches; 29 of 30 and 19 of 20 caught | r16 |
+| target | limit | 1.1 (ECO) | 1.0 | run |
+|---|---|---|---|---|
+| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 (aim +20 ps) | +31.5 ps | +31.5 ps | r19 |
+| hold, `func`, FF, 10 ps uncertainty | >= 0 (aim +10 ps) | +11.9 ps | +12.5 ps | r19 |
+| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,532 ps, +11.9 ps | +1,531 ps, +12.5 ps | r19 |
+| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | 1000 | r19 (bench) |
+| pairable two-vector groups per 1,000 cycles, pairing disabled and enabled | | 1000 and 1000 | | r19 (bench) |
+| ECO: cells added, removed, moved, resized | 7 to 11, 0, 0, recorded | 7, 0, 0, 0 | | r19 |
+| ECO: nets routed again | 18 to 26 | 18 (M1 to M4) | | r19 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the new sink | 7 of 7 pass | | r19 |
+| die area, frozen outline | 13,478 to 13,479 um2 | 13,478.7 um2 (164.214 x 82.080 um) | same | r19 |
+| clock insertion delay at SS, SRAM pins included | <= 350 ps | 149.4 to 211.2 ps | same | r19 (own check) |
+| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 61.8 ps | same | r19 (own check) |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.25%, VSS 1.23% | same | r19 |
+| SLVT share of cells | <= 32% | 6.4% | same | r19 (own check) |
+| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 1.1 ps worst | same | r19 (own check) |
+| two abutted slices, east to west, models only, every corner | >= 0 | setup +364.7 ps, hold +107.6 ps | same | r19 (own check) |
+| abstract and pin table against release 1.0 | equal below line 1 | equal | | r19 (own check) |
+| hand-off views as the chip reads them | | 62 items pass | 59 items | r19 (own check) |
+| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | same | r19 |
+| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,302 cells after synthesis of the patched RTL; the layout holds 1.0's cells and 7 more | 30,192 | r19 |
+| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | same | r19 |
+| coverage, mutants | | 100% lines and branches; 29 of 30 and 19 of 20 caught | same | r19 |
 
 Every figure that depends on the SRAMs rests on the kit's typical-only SRAM
 model with a 10% derate, and is an estimate.
 
 ## Status
 
-RTL and outline are frozen at commit `6a9bfa3` (die 164.214 x 82.080 um);
-later RTL changes need a reason from a report, a review or a failing test,
-and none has had one. The core has since given one row to the south margin
-(162.162 x 81.270 um), inside the frozen die.
+RTL and outline are frozen at commit `6a9bfa3` (die 164.214 x 82.080 um),
+and `rtl/` is held by the lock. Release 1.1's one RTL change is the patch
+`eco/rtl.patch`, whose reason is the specification's change (register 3).
 
 Closed:
 
-- Full-size RTL, reference model and testbench: ten bench runs pass, with
-  100% line and branch coverage; 29 of 30 mutants and 19 of 20 control
-  mutants are caught.
-- The plan's review findings R1 to R14, each with its covering run
-  ([doc/design_review.rst](doc/design_review.rst)). The controller needs
-  8 credits, not the plan's 4 (R12).
+- Release 1.0 (commit 3cc5957, run r17) and release 1.1 (the ECO, r19).
+- Full-size RTL, reference model and testbench: eleven bench runs pass on the
+  1.1 copy (ten on 1.0), with 100% line and branch coverage; 29 of 30
+  mutants and 19 of 20 control mutants are caught on both.
+- The plan's review findings R1 to R14 and the change's findings C1 to C5,
+  each with its covering run ([doc/design_review.rst](doc/design_review.rst)).
 - Floorplan, power grid, scan (sixteen chains), clock tree, routing, ECO and
-  GDS from `make gds`; hand-off views from `make handoff`, with the abstract,
-  the models and the pin table committed in `views/` and held to the rebuilt
-  ones by every sign-off run.
-- Every sign-off check in both modes at SS, TT and FF, under the final
-  limits (60,000 cells, die area goal), and every project check (`make
-  project-checks`, listed in [doc/checks.rst](doc/checks.rst)).
-- Twelve planted faults, one or more for the bench, the model, the reset
-  check and each own check of the layout and the views, each caught on every
-  full sign-off run (r16).
-- Clock skew 61.8 ps, down from 77.7 ps, with the SRAM clocks at the middle
-  of the register arrivals, which the SRAM paths allow (r16).
-- No shape of the layout lies outside the die (r16).
-- Integration notes for the chip team, read from the views
+  GDS from `make gds`; the 1.1 ECO from `make eco-layout`; hand-off views
+  from `make handoff` and `make eco-handoff`, committed in `views/` (1.0)
+  and `eco/views/` (1.1) and held to the rebuilt ones.
+- Every sign-off check in both modes at SS, TT and FF on the ECO layout,
+  with the frozen check against the 1.0 layout, and every own check on the
+  ECO layout (`make eco-project-checks`, listed in [doc/checks.rst](doc/checks.rst)).
+- Nine planted faults in the ECO configuration (the ignored pairing bit for
+  the bench, and damaged ECO results for each own check and view check),
+  and twelve in the 1.0 configuration.
+- Integration notes for the chip team, with register 3, the rule for
+  targeted writes and the 1.1 chain table
   ([doc/integration.rst](doc/integration.rst)).
 
 Open, and weaknesses that the checks pass with little margin:
@@ -93,19 +117,21 @@ Open, and weaknesses that the checks pass with little margin:
 - The SRAM's timing and power views are typical only; every figure through
   the SRAMs is an estimate with a 10% derate.
 - DRC runs on 36 of the die's 153 windows, as the sign-off command samples
-  them. Six further draws on the release layout (seeds 2 to 7) were clean,
-  but the report does not name its windows, so how much of the die the seven
-  draws covered together is not known (r17, r18). LVS traces metal to pins, since the kit has no LVS deck.
+  them; the report does not name its windows, so how much of the die the
+  draws on 1.0 and 1.1 covered together is not known (r17, r18, r19). LVS
+  traces metal to pins, since the kit has no LVS deck.
+- The frozen check leaves fill and decap out and fails an exception that
+  matches no change, so the ECO's configuration lists no fill prefix,
+  although the change's plan asked for one; fill was taken out and put back
+  in a window of 10.3 x 12.1 um (606 and 604 cells).
 - Global route leaves 2 gcell edges over an SRAM one track over the router's
   derated capacity; detailed routing is clean (r16).
-- The sign-off command's RTL check proves 21,902 of 22,144 compare points and
-  leaves 242 dot-product registers to 20,000 random cycles; the placed
-  netlist is proved equal to the RTL by the equivalence run of `make ci`.
+- The sign-off command's RTL check leaves 241 dot-product registers to
+  20,000 random cycles; the equivalence checks prove the ECO netlist equal to
+  the resynthesized patched RTL, and the placed 1.0 netlist to the 1.0 RTL.
 - The router's timer reads two adder cells about 13 ps slower than
-  OpenROAD's once a case analysis is set, so one accumulator path read
-  +5.9 ps at SS with the func constraints, against +32.3 ps with the flow's
-  constraints and at least +31.5 ps in sign-off (r16; tools/README.rst).
-  The flow sets no case analysis, and sign-off times with OpenROAD.
+  OpenROAD's once a case analysis is set (tools/README.rst). The flow sets
+  no case analysis, and sign-off times with OpenROAD.
 - Two mutants survive: one bank's operand clock gate forced open by its
   enable or its override. They change power only, and the bench sees only
   the ports.
@@ -120,19 +146,23 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the bench, coverage and mutants on the RTL, runs synthesis and
-placement, proves the placed netlist equal to the RTL, runs the early
-sign-off on the placed design, and holds the placement to the floorplan and
-scan targets. It took about six minutes on four cores from a clean clone (3887df9).
+It checks the bench, coverage and mutants on the 1.0 RTL and on the patched
+1.1 copy, runs synthesis and placement of 1.0, proves the placed netlist
+equal to the RTL, runs the early sign-off on the placed design, and holds
+the placement to the floorplan and scan targets. It took about 15 minutes on
+four cores from a clean clone of 97298cf, beside a full sign-off run.
 
 | target | what it does |
 |---|---|
-| `make gds` | synthesis, floorplan, placement, clock tree, routing, ECO, GDS (about 3 minutes) |
-| `make signoff` | the whole sign-off from a clean checkout: layout, the sign-off command, the project's own checks, hand-off views |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table in `build/handoff/` |
-| `make update-views` | copies the abstract, the models and the pin table into `views/` after a layout change |
-| `make bench` | the ten bench runs in Verilator |
-| `make project-checks` | the project's own checks: floorplan and scan targets, clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, views as the chip reads them, reset X check |
+| `make gds` | release 1.0: synthesis, floorplan, placement, clock tree, routing, ECO, GDS (about 3 minutes) |
+| `make eco-layout` | release 1.1: the patched copy, the ECO stage on the 1.0 database, the final stage and GDS (about 1 minute after `make gds`) |
+| `make signoff` | the sign-off of release 1.1 from a clean checkout: the 1.0 layout held to its hash, the ECO, the sign-off command on the ECO configuration at the release bars, every own check on the ECO layout, the 1.0 views held to their rebuild |
+| `make signoff-1.0` | the sign-off of release 1.0 alone, as run r17 ran it |
+| `make handoff`, `make eco-handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table of 1.0 (`build/handoff/`) or 1.1 (`build/eco/handoff/`) |
+| `make update-views`, `make update-eco-views` | copy the abstract, the models and the pin table into `views/` or `eco/views/` |
+| `make bench`, `make eco-bench` | the bench runs in Verilator on 1.0, or on the patched copy |
+| `make project-checks`, `make eco-project-checks` | the project's own checks on the 1.0 or the ECO layout: clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, views as the chip reads them, reset X check (and, for the ECO, its abstract and pin table against 1.0's) |
+| `make eco-picture`, `make eco-layers` | the ECO's picture with its cells framed; the nets and layers whose wiring the ECO changed |
 
 The project needs the machine's `signoff` command, which is its sign-off;
 only its SIGNOFF PASS signs the block off. Synthesis, placement and routing,
@@ -145,15 +175,16 @@ sign-off checks. `build/` holds every result and is never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the Verilog of the slice, one module per file |
+| `rtl/` | the Verilog of the slice, one module per file (release 1.0, held by the lock) |
 | `sim/` | simulation models of the SRAM and the clock-gate cell |
 | `model/` | the reference model and its known-answer run |
 | `tb/`, `tests/` | the testbench, the reset X check, the scan shift bench, test cases |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, the 1.1 ECO stage and its picture |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, open items |
-| `views/` | the committed hand-off views: abstract LEF, Liberty at SS, TT and FF, pin table (generated by `make update-views`) |
+| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits |
+| `views/` | the committed 1.0 hand-off views: abstract LEF, Liberty at SS, TT and FF, pin table (generated by `make update-views`) |
+| `eco/` | release 1.1: the RTL, model and bench patches, the design description of the patched copy, the start's hash and the committed 1.1 views (generated by `make update-eco-views`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
