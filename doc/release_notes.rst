@@ -46,6 +46,10 @@ ECO
      -
      - 606 taken out and 604 put back in a 10.3 x 12.1 um window
 
+The release run of the ECO configuration uses the sign-off command's
+release bars (``signoff run --release``, nothing open). The release 1.0 runs
+did not, and their report.json says ``"release": false``.
+
 The frozen check passes against the 1.0 layout: ports, pins, pin order,
 outline, placement and clock tree are unchanged but for the new flop's clock
 pin. The ECO netlist is proved equal to the resynthesized patched RTL. Timing

@@ -414,5 +414,7 @@ so the change is made where it starts, on the pair and conflict nets of the
 places the new cells with every 1.0 cell locked, stitches the new flop into
 one scan chain, clocks it from the nearest leaf of the ungated tree, and
 routes again only the nets whose pins changed. The run record of the ECO
-gives its cell and net counts.
+gives its cell and net counts. The flop joins scan chain 9, one of the
+chains that were a flop shorter than the longest, so the sixteen chains still
+differ by one flop at most (427 and 428).
 

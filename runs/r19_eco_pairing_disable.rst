@@ -57,6 +57,11 @@ The edit, in ``flow/eco_change.tcl``:
      - read value bit 0 or (address 3 and the bit), into
        ``u_config.read_data_e2[0]``
 
+No start cell is removed. The gate goes in front of the loads of
+``_08092_`` and the read-value gate in front of the read flop, so the OR4 and
+the AO332 that drove them keep their function and stay; a smaller edit would
+have to fold the bit into those cells, which would change their cones.
+
 Before the layout stage, the same scratch simulation compared every
 register's next state, every clock-gate enable and every SRAM input of the
 edited netlist with the netlist synthesized from the patched RTL: 434 points
