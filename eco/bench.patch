@@ -1,7 +1,9 @@
 Release 1.1 testbench: the issue_control run writes and reads register 3, sets and clears the
 pairing-disable bit around pairable pairs, conflicts and resets, and measures the issue rate of
 pairable streams under both values. Every run checks that n_credit never shows 2 while the bit
-is 1, and the config run clears the bit again after its write of 16'hFFFF.
+is 1, and the config run clears the bit again after its write of 16'hFFFF. The reset run sends
+two register reads with different values and samples n_rst_n low first at E3 to E7 of the
+second, so that n_ext_data must hold its last return when the reset discards a read at its E6.
 
 diff --git a/tb/mdp_slice_tb.sv b/tb/mdp_slice_tb.sv
 index aaa6b61..8734c3b 100644
@@ -137,7 +139,7 @@ index aaa6b61..8734c3b 100644
      $display("BENCH PASS");
      $finish;
 diff --git a/tb/mdp_slice_test_pkg.sv b/tb/mdp_slice_test_pkg.sv
-index edcb1da..156ba53 100644
+index edcb1da..556861f 100644
 --- a/tb/mdp_slice_test_pkg.sv
 +++ b/tb/mdp_slice_test_pkg.sv
 @@ -33,6 +33,7 @@ package mdp_slice_test_pkg;
@@ -178,7 +180,29 @@ index edcb1da..156ba53 100644
        write_register(REG_GATES, 16'h0000);
        write_register(REG_CONTEXT, 16'h000F);
  
-@@ -790,6 +794,157 @@ package mdp_slice_test_pkg;
+@@ -782,6 +786,21 @@ package mdp_slice_test_pkg;
+       extract_reset_rows();
+       extract_all();
+ 
++      // register reads in flight, n_rst_n first sampled low at E3 to E7 of the second
++      // The two reads return different values, so a read that the reset discards at
++      // its E6 shows on n_ext_data if the slice loads it anyway.
++      for (int round = 0; round < 10; round++) begin
++        int low_edge;
++        low_edge = 3 + round % 5;
++        write_register(REG_GATES, 16'(6'h20 | 6'(below(32))));
++        idle(8);
++        read_register(REG_CONTEXT);
++        read_register(REG_GATES);
++        idle(low_edge - 1);
++        reset(round < 5 ? 8 : 1);
++        read_register(REG_GATES);
++      end
++
+       // reset in mid-traffic, each kind of first command
+       for (int round = 0; round < 18; round++) begin
+         random_traffic(30 + below(30), 80);
+@@ -790,6 +809,157 @@ package mdp_slice_test_pkg;
        extract_all();
      endfunction
  

@@ -209,4 +209,14 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,631
      - ``r19_eco_pairing_disable.rst``
+   * - r21
+     - (this commit)
+     - a second mutant draw on the 1.1 bench left three survivors in 1.0 logic; the ``reset`` run now catches the config-read one, the other two change power only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r21_mutants_second_seed.rst``
 
