@@ -51,13 +51,13 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_STAMP_DIR)/6_final_gds.sha256 $(ECO_LAYOUT_
 	  -r flow/gds.py > $(ECO_LOG_DIR)/6_final_gds.log 2>&1 || { tail -n 20 $(ECO_LOG_DIR)/6_final_gds.log; exit 1; }
 
 # SYNTHESIS OF THE PATCHED RTL
-# The equivalence checks compare the ECO netlist with this one.
+# The equivalence checks compare the ECO netlist with this one. Within the
+# call below the netlist is the synthesis rule's own target, so this file
+# gives it no rule of its own.
 ECO_SYNTH_NETLIST := $(ECO_DIR)/syn/1_synth.v
 
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory synth SYNTH_RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_DIR)/syn SYNTH_NETLIST=$@
-
-eco-synth: $(ECO_SYNTH_NETLIST)
+eco-synth: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory synth SYNTH_RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_DIR)/syn SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds
 eco-equiv: $(ECO_LAYOUT_DIR)/6_final.v $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory equiv NETLIST=$< SYNTH_RTL_DIR=$(ECO_SRC)/rtl SYNTH_DIR=$(ECO_DIR)/syn
