@@ -210,7 +210,7 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 5,631
      - ``r19_eco_pairing_disable.rst``
    * - r21
-     - (this commit)
+     - 140a84c
      - a second mutant draw on the 1.1 bench left three survivors in 1.0 logic; the ``reset`` run now catches the config-read one, the other two change power only
      -
      -

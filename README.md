@@ -38,11 +38,12 @@ database, not a new layout:
   `eco/views/`. The abstract and pin table equal 1.0's below their
   generated-by line.
 
-Release 1.1 is the commit whose README first carries this section. `make
-signoff` from a clean checkout of it rebuilds the 1.0 layout, applies the
-ECO and runs the ECO configuration in full at the release bars
-(`--release`) and every own check on the ECO layout; run r20 is that run, and
-its record and verdict land in the commit after the release. The ECO's
+Release 1.1 is this commit. `make signoff` from a clean checkout of it
+rebuilds the 1.0 layout, applies the ECO and runs the ECO configuration in
+full at the release bars (`--release`) and every own check on the ECO
+layout; run r20 is that run, and its record and verdict land in the commit
+after the release. A first attempt at aad4030 stopped in the build, because
+the patched RTL's synthesis rule made make call itself (mended in tools/). The ECO's
 development run r19 passed every check but one goal that the configuration
 wrongly repeated (mended), so the figures below are r19's.
 
@@ -79,7 +80,7 @@ figures come from r16 and r17. Runs are listed in
 | DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | same | r19 |
 | size | about 30,000 cells at 16 lanes (limit 60,000) | 30,302 cells after synthesis of the patched RTL; the layout holds 1.0's cells and 7 more | 30,192 | r19 |
 | power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | same | r19 |
-| coverage, mutants | | 100% lines and branches; 29 of 30 and 19 of 20 caught | same | r19 |
+| coverage, mutants | | 100% lines and branches; 29 of 30 and 19 of 20 caught (a second draw: 30 of 30 and 18 of 20, r21) | same | r19, r21 |
 
 Every figure that depends on the SRAMs rests on the kit's typical-only SRAM
 model with a 10% derate, and is an estimate.
