@@ -16,7 +16,10 @@ bit decides whether a group is kept.
 
 The change is a functional ECO on the release 1.0 routed database. The 1.0
 sources stay in the repository and rebuild the 1.0 layout byte for byte; the
-RTL, model and bench changes are patches in ``eco/``.
+RTL, model and bench changes are patches in ``eco/``. Release 1.1 is commit
+bbf34ed. ``make signoff`` from a clean checkout of it gave SIGNOFF PASS for
+the ECO configuration at the release bars, with every own check passing on
+the ECO layout (run r20, 46 minutes).
 
 ECO
 ^^^
@@ -26,7 +29,7 @@ ECO
 
    * - figure
      - goal, set before the ECO ran
-     - ECO (run r19)
+     - release run r20 (r19 equal)
    * - cells added
      - 7 to 11
      - 7 (one flop, six gates)
@@ -54,8 +57,10 @@ The frozen check passes against the 1.0 layout: ports, pins, pin order,
 outline, placement and clock tree are unchanged but for the new flop's clock
 pin. The ECO netlist is proved equal to the resynthesized patched RTL. Timing
 at sign-off: setup +31.5 ps at SS, hold +11.9 ps at FF (1.0: +31.5 and
-+12.5), shift met at SS and FF. Every other target keeps its 1.0 figure
-(README, Targets and results).
++12.5; the same north input path, timed from a reference register 0.5 ps
+earlier), shift met at SS and FF. Every other target keeps its 1.0 figure
+(README, Targets and results). The sign-off record of the ECO configuration
+held in r20, and all nine planted faults were caught.
 
 What integration takes again
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^

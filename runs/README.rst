@@ -209,6 +209,16 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,631
      - ``r19_eco_pairing_disable.rst``
+   * - r20
+     - bbf34ed
+     - release 1.1: ``make signoff`` from a clean checkout; the start equals the 1.0 hash, SIGNOFF PASS at the release bars with 32 checks (frozen, goals, faults 9 of 9, record), every own check on the ECO layout passes, 1.0 views held
+     - +31.5
+     - 0
+     - +11.9
+     - 2
+     - 0
+     - 5,631
+     - ``r20_release_1_1.rst``
    * - r21
      - 140a84c
      - a second mutant draw on the 1.1 bench left three survivors in 1.0 logic; the ``reset`` run now catches the config-read one, the other two change power only

@@ -38,14 +38,17 @@ database, not a new layout:
   `eco/views/`. The abstract and pin table equal 1.0's below their
   generated-by line.
 
-Release 1.1 is this commit. `make signoff` from a clean checkout of it
-rebuilds the 1.0 layout, applies the ECO and runs the ECO configuration in
-full at the release bars (`--release`) and every own check on the ECO
-layout; run r20 is that run, and its record and verdict land in the commit
-after the release. A first attempt at aad4030 stopped in the build, because
-the patched RTL's synthesis rule made make call itself (mended in tools/). The ECO's
-development run r19 passed every check but one goal that the configuration
-wrongly repeated (mended), so the figures below are r19's.
+Release 1.1 is commit bbf34ed, and it is signed off: `make signoff` from a
+clean checkout of it (run r20) held the rebuilt 1.0 layout to its hash,
+applied the ECO, gave SIGNOFF PASS for the ECO configuration at the release
+bars (`--release`, 32 checks, with the frozen check, the goals on the ECO's
+counts, nine planted faults caught and the record held), passed every own
+check on the ECO layout and held the 1.0 views to their rebuild, with exit 0
+in 46 minutes. A first attempt at aad4030 stopped in the build, because the
+patched RTL's synthesis rule made make call itself (mended in tools/).
+Later commits change documents and the 1.1 bench only (r21). The ECO's
+development run r19 had passed every check but one goal that the
+configuration wrongly repeated (mended before the release).
 
 Release notes for both releases: [doc/release_notes.rst](doc/release_notes.rst).
 To rebuild release 1.0 exactly, check out commit 3cc5957 and run `make gds`
@@ -54,32 +57,34 @@ To rebuild release 1.0 exactly, check out commit 3cc5957 and run `make gds`
 ## Targets and results
 
 Release 1.1 figures come from run r19 (the sign-off command with `--record`
-on the ECO layout of 97298cf, and the ECO's own checks) . Release 1.0
+on the ECO layout of 97298cf, and the ECO's own checks), and run r20 gave
+the same figures from a clean checkout of the release commit bbf34ed, on a
+byte-identical ECO layout. Release 1.0
 figures come from r16 and r17. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | limit | 1.1 (ECO) | 1.0 | run |
 |---|---|---|---|---|
-| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 (aim +20 ps) | +31.5 ps | +31.5 ps | r19 |
-| hold, `func`, FF, 10 ps uncertainty | >= 0 (aim +10 ps) | +11.9 ps | +12.5 ps | r19 |
-| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,532 ps, +11.9 ps | +1,531 ps, +12.5 ps | r19 |
-| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | 1000 | r19 (bench) |
-| pairable two-vector groups per 1,000 cycles, pairing disabled and enabled | | 1000 and 1000 | | r19 (bench) |
-| ECO: cells added, removed, moved, resized | 7 to 11, 0, 0, recorded | 7, 0, 0, 0 | | r19 |
-| ECO: nets routed again | 18 to 26 | 18 (M1 to M4) | | r19 |
-| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the new sink | 7 of 7 pass | | r19 |
-| die area, frozen outline | 13,478 to 13,479 um2 | 13,478.7 um2 (164.214 x 82.080 um) | same | r19 |
-| clock insertion delay at SS, SRAM pins included | <= 350 ps | 149.4 to 211.2 ps | same | r19 (own check) |
-| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 61.8 ps | same | r19 (own check) |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.25%, VSS 1.23% | same | r19 |
-| SLVT share of cells | <= 32% | 6.4% | same | r19 (own check) |
-| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 1.1 ps worst | same | r19 (own check) |
-| two abutted slices, east to west, models only, every corner | >= 0 | setup +364.7 ps, hold +107.6 ps | same | r19 (own check) |
-| abstract and pin table against release 1.0 | equal below line 1 | equal | | r19 (own check) |
-| hand-off views as the chip reads them | | 62 items pass | 59 items | r19 (own check) |
-| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | same | r19 |
-| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,302 cells after synthesis of the patched RTL; the layout holds 1.0's cells and 7 more | 30,192 | r19 |
-| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | same | r19 |
+| setup, `func` at 941 ps, SS, 5% OCV, 28 ps uncertainty | >= 0 (aim +20 ps) | +31.5 ps | +31.5 ps | r19, r20 |
+| hold, `func`, FF, 10 ps uncertainty | >= 0 (aim +10 ps) | +11.9 ps | +12.5 ps | r19, r20 |
+| setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,532 ps, +11.9 ps | +1,531 ps, +12.5 ps | r19, r20 |
+| throughput, four-vector groups per 1,000 cycles, 8 credits, registered count | >= 990 | 1000 | 1000 | r19, r20 (bench) |
+| pairable two-vector groups per 1,000 cycles, pairing disabled and enabled | | 1000 and 1000 | | r19, r20 (bench) |
+| ECO: cells added, removed, moved, resized | 7 to 11, 0, 0, recorded | 7, 0, 0, 0 | | r19, r20 |
+| ECO: nets routed again | 18 to 26 | 18 (M1 to M4) | | r19, r20 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the new sink | 7 of 7 pass | | r19, r20 |
+| die area, frozen outline | 13,478 to 13,479 um2 | 13,478.7 um2 (164.214 x 82.080 um) | same | r19, r20 |
+| clock insertion delay at SS, SRAM pins included | <= 350 ps | 149.4 to 211.2 ps | same | r19, r20 (own check) |
+| clock skew at SS, SRAM pins included, derates counted | <= 80 ps | 61.8 ps | same | r19, r20 (own check) |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | VDD 1.25%, VSS 1.23% | same | r19, r20 |
+| SLVT share of cells | <= 32% | 6.4% | same | r19, r20 (own check) |
+| Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 1.1 ps worst | same | r19, r20 (own check) |
+| two abutted slices, east to west, models only, every corner | >= 0 | setup +364.7 ps, hold +107.6 ps | same | r19, r20 (own check) |
+| abstract and pin table against release 1.0 | equal below line 1 | equal | | r19, r20 (own check) |
+| hand-off views as the chip reads them | | 62 items pass | 59 items | r19, r20 (own check) |
+| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | same | r19, r20 |
+| size | about 30,000 cells at 16 lanes (limit 60,000) | 30,302 cells after synthesis of the patched RTL; the layout holds 1.0's cells and 7 more | 30,192 | r19, r20 |
+| power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | same | r19, r20 |
 | coverage, mutants | | 100% lines and branches; 29 of 30 and 19 of 20 caught (a second draw: 30 of 30 and 18 of 20, r21) | same | r19, r21 |
 
 Every figure that depends on the SRAMs rests on the kit's typical-only SRAM
@@ -93,7 +98,7 @@ and `rtl/` is held by the lock. Release 1.1's one RTL change is the patch
 
 Closed:
 
-- Release 1.0 (commit 3cc5957, run r17) and release 1.1 (the ECO, r19).
+- Release 1.0 (commit 3cc5957, run r17) and release 1.1 (commit bbf34ed, the ECO, runs r19 and r20).
 - Full-size RTL, reference model and testbench: eleven bench runs pass on the
   1.1 copy (ten on 1.0), with 100% line and branch coverage; 29 of 30
   mutants and 19 of 20 control mutants are caught on both.
