@@ -131,7 +131,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
 	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
 
-.PHONY: all ci update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+.PHONY: all ci update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with
