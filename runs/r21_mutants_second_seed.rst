@@ -56,5 +56,6 @@ failed at cycle 463 (``n_ext_data expected 0 got f``).
        (1,000 groups per 1,000 cycles in 4,353 cycles)
 
 The 1.0 bench in ``tb/`` keeps its 1.0 text, so the 1.0 configuration still
-leaves mutant 5 uncaught in this draw. The release 1.1 commit (aad4030) has
-the bench before this change; the change lands after it on main.
+leaves mutant 5 uncaught in this draw. The change (140a84c) is part of the
+release 1.1 commit bbf34ed, and run r20 ran the bench with it; r19 ran the
+bench before it, with the same figures.

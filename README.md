@@ -46,7 +46,7 @@ counts, nine planted faults caught and the record held), passed every own
 check on the ECO layout and held the 1.0 views to their rebuild, with exit 0
 in 46 minutes. A first attempt at aad4030 stopped in the build, because the
 patched RTL's synthesis rule made make call itself (mended in tools/).
-Later commits change documents and the 1.1 bench only (r21). The ECO's
+Later commits change documents and make's phony list only. The ECO's
 development run r19 had passed every check but one goal that the
 configuration wrongly repeated (mended before the release).
 
