@@ -69,10 +69,38 @@ check-scan: $(SCAN_DIR)/cell_flavours.v $(SCAN_DIR)/chain_table.svh $(CHECK_NETL
 	$(call run_check,scan,poppy sim $(SCAN_FLAGS) --top scan_shift_tb $(addprefix -v ,$(SCAN_LIBRARY)) \
 	  sim/fakeregfile_64x64.v $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv,SCAN PASS)
 
+# FLAT ABUTMENT
+# One session per corner, and every corner runs before the verdict. The nets
+# that reach a slice's ports are read again at the pair's level, which drops
+# their parts read for each slice (STA-3387), and linking the slice alone
+# after the pair drops the constraints until they are read again (ORD-2100).
+FLAT_DIR = $(CHECKS_DIR)/flat_abutment
+FLAT_CORNERS := ss tt ff
+FLAT_RUN = LAYOUT_CHECKS= laypnr --no-guess --allow STA-0198,STA-3387,ORD-2100 -threads $(CHECK_THREADS) \
+  -exit tools/hooks/stage.tcl
+
+check-flat-abutment: $(CHECK_NETLIST) $(CHECK_SPEF)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/result.txt
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  start=$$(date +%s); \
+	  CHECK_CORNER=$$corner CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_FILE=$(FLAT_DIR)/$$corner \
+	    LAYOUT_SCRIPT=scripts/check_flat_abutment.tcl $(FLAT_RUN) > $(FLAT_DIR)/$$corner.log 2>&1; status=$$?; \
+	  grep -qx "PASS: $$corner flat abutment" $(FLAT_DIR)/$$corner.log || status=1; \
+	  [ $$status -eq 0 ] || failed=1; \
+	  grep -E "^(PASS|FAIL|$$corner )" $(FLAT_DIR)/$$corner.log >> $(FLAT_DIR)/result.txt \
+	    || echo "FAIL: $$corner flat abutment did not run (see $(FLAT_DIR)/$$corner.log)" >> $(FLAT_DIR)/result.txt; \
+	  echo "flat_abutment_$$corner took $$(( $$(date +%s) - start )) s, exit $$status" > $(FLAT_DIR)/$$corner.time; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS: flat abutment"; else echo "FAIL: flat abutment"; fi >> $(FLAT_DIR)/result.txt; \
+	cat $(FLAT_DIR)/result.txt $(FLAT_DIR)/*.time; \
+	exit $$failed
+
 # One at a time, and all of them, so that one miss does not hide another.
 own-checks:
 	@$(MAKE) --no-print-directory -j1 -k -f $(firstword $(MAKEFILE_LIST)) check-clock check-vt check-ports check-scan
 
 FORCE:
 
-.PHONY: check-clock check-vt check-ports check-scan own-checks FORCE
+.PHONY: check-clock check-vt check-ports check-scan check-flat-abutment own-checks FORCE
