@@ -171,6 +171,10 @@ $(ECO_OWN_CHECKS):
 eco-own-checks:
 	@+$(ECO_MAKE) -j1 -k $(ECO_CHECK_VARIABLES) $(ECO_OWN_CHECKS:eco-%=%)
 
+# Flat timing of two abutted slices from the netlist and SPEF
+eco-check-flat-abutment:
+	@+$(ECO_MAKE) $(ECO_CHECK_VARIABLES) check-flat-abutment
+
 # Views and their checks
 ECO_VIEW_CHECKS := eco-check-views eco-check-abutment eco-check-handoff
 
@@ -202,10 +206,11 @@ eco-xcheck eco-model-test: eco-src
 # any did.
 eco-project-checks:
 	@failed=""; \
-	for step in eco-handoff eco-own-checks $(ECO_VIEW_CHECKS) check-eco-views eco-xcheck eco-model-test; do \
+	for step in eco-handoff eco-own-checks eco-check-flat-abutment $(ECO_VIEW_CHECKS) check-eco-views eco-xcheck \
+	    eco-model-test; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: eco-bench $(ECO_OWN_CHECKS) $(ECO_VIEW_CHECKS) eco-own-checks eco-handoff check-eco-views update-eco-views eco-xcheck \
+.PHONY: eco-bench $(ECO_OWN_CHECKS) eco-check-flat-abutment $(ECO_VIEW_CHECKS) eco-own-checks eco-handoff check-eco-views update-eco-views eco-xcheck \
   eco-model-test eco-project-checks

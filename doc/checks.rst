@@ -248,3 +248,102 @@ pairing-disable bit, must fail the bench. The faults check caught all nine on
 the ECO layout in r19. Make passes no ``-o`` on to the recursive call behind
 each ``eco-`` target, so a fault on a view names the views and the routed
 copy to hold in ``ECO_HOLD`` instead. On the stand-in all eight were caught.
+
+Flat abutment
+-------------
+
+``check-abutment`` times the pair through the Liberty models. ``make
+check-flat-abutment`` times the same pair from the routed netlist and its
+extracted SPEF instead, one router session per corner: setup at SS, hold at FF
+and both at TT. ``make eco-check-flat-abutment`` runs it on the ECO layout and
+is part of ``eco-project-checks``. The wrapper is the one of
+``check-abutment`` (``write_pair`` in ``flow/views_procs.tcl``), and the
+constraints are ``constraints/abutment.sdc``, so the outer ports stay
+unconstrained and the scan enable is not cased.
+
+The netlist is read once for both slices and the SPEF once for each, under
+``west`` and ``east``. A net that ends at a slice port is then only half
+joined to its driver, because its other half lies in the other slice or at the
+pair's port. The script therefore writes those 2,665 nets again at the pair's
+level from both slices' SPEF, with the two touching port nodes made one node
+and coupling capacitance grounded, and reads that file last. The clock port
+feeds both slices' clock nets.
+
+The check fails on any negative slack, on a loaded net without parasitics, on
+a worst path of the pair that lies in none of the three groups below, on a
+group without a timed path and on a run that does not end with its pass line.
+The groups are paths that start and end in one slice (inside), and paths from
+the west slice into the east slice (crossing). The same session then links one
+slice alone with its own SPEF and the same constraints, which gives the figure
+that the inside group is compared with.
+
+On the ECO layout every corner passed, each in about 10 s with 4 threads
+(slacks in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - pair
+     - crossing
+     - inside
+     - slice alone
+     - sign-off, slice alone
+   * - SS
+     - setup
+     - 18.7
+     - 365.2
+     - 18.7
+     - 25.3
+     - 31.5
+   * - TT
+     - setup
+     - 277.9
+     - 553.9
+     - 277.9
+     - 287.6
+     - 191.7
+   * - TT
+     - hold
+     - 20.2
+     - 150.8
+     - 20.2
+     - 20.2
+     - 20.1
+   * - FF
+     - hold
+     - 13.0
+     - 107.7
+     - 13.0
+     - 13.0
+     - 11.9
+
+Hold inside the pair equals hold of the slice alone. Setup inside the pair is
+6.6 ps worse at SS and 9.7 ps at TT. On the worst SS path the extra delay sits
+in three full-adder carry stages of the adder chain, which read 10 to 12 ps
+slower each at the same load and input slew. We have not found the cause.
+The worst paths inside the pair run through the accumulators' adders
+(``result[17]`` to ``result[31]`` at SS, ``loop_select`` to ``result[30]`` at
+TT), whose cells ``tools/README.rst`` (Known differences) lists as read about
+13 ps slower by the router's timer once constants are set; whether that is
+the cause here was not shown. Sign-off's TT setup figure for the slice alone
+is lower for another reason: its worst TT path is an input (``n_op_valid``)
+timed against the port budget, and ``abutment.sdc`` leaves the outer ports
+unconstrained.
+The crossing paths are the fill bus registers, with the same margins as the
+models give in ``check-abutment``.
+
+The check was seen to fail on two damaged copies of the ECO SPEF, run with
+``CHECK_INPUT_DIR`` naming a folder that holds the copy beside the netlist.
+With the net of ``e_inst_idx[1]`` removed, the link net lost its west half:
+
+.. code-block:: text
+
+   FAIL ss west/output3729/Y drives a net without parasitics
+   FAIL ss 1 loaded nets without parasitics
+
+With the net ``_00001_`` removed, both slices lost it and every corner
+reported ``2 loaded nets without parasitics``. In both cases the router then
+also refused to time the nets without parasitics, so each corner ended without
+its pass line and the check printed ``FAIL: flat abutment``.

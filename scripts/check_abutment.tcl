@@ -5,52 +5,9 @@ set corner $::env(CHECK_CORNER)
 set_thread_count $thread_count
 
 # PAIR
-# Two instances of the corner's model, west and east. The west slice's east
-# outputs drive the east slice's west inputs on nets named after those inputs.
-# Every other port of either slice becomes a port of the pair.
-set ports [netlist_ports $::env(VIEWS_ROUTED)/6_final.v]
-set ranges [dict create]
-foreach port $ports {
-  lassign $port direction range name
-  dict set ranges $name [list $direction $range]
-}
-set links [dict create]
-dict for {name entry} $ranges {
-  if {[lindex $entry 0] ne "input" || ![string match w_* $name]} continue
-  set partner [expr {$name eq "w_scan_in" ? "e_scan_out" : "e[string range $name 1 end]"}]
-  if {![dict exists $ranges $partner] || [lindex [dict get $ranges $partner] 1] ne [lindex $entry 1]} {
-    error "$name has no east output of the same width"
-  }
-  dict set links $partner $name
-}
-
-set top_ports [list $clock_port]
-set declarations [list "  input $clock_port;"]
-foreach slice {west east} {
-  set connections [list ".$clock_port\($clock_port\)"]
-  dict for {name entry} $ranges {
-    lassign $entry direction range
-    if {$name eq $clock_port} continue
-    if {$slice eq "west" && [dict exists $links $name]} {
-      set net [dict get $links $name]
-      lappend declarations "  wire $range $net;"
-    } elseif {$slice eq "east" && $name in [dict values $links]} {
-      set net $name
-    } else {
-      set net ${slice}_$name
-      lappend top_ports $net
-      lappend declarations "  $direction $range $net;"
-    }
-    lappend connections ".$name\($net\)"
-  }
-  lappend declarations "  $design $slice ([join $connections {, }]);"
-}
+# Two instances of the corner's model, west and east.
 set wrapper $::env(CHECK_FILE).v
-set channel [open $wrapper w]
-puts $channel "module ${design}_pair ([join $top_ports {, }]);"
-puts $channel [join $declarations \n]
-puts $channel "endmodule"
-close $channel
+lassign [write_pair $::env(VIEWS_ROUTED)/6_final.v $wrapper] ranges links
 
 # MODELS ONLY
 # The kit's libraries give the clock driver and the SRAM that the derates name.
