@@ -46,7 +46,7 @@ counts, nine planted faults caught and the record held), passed every own
 check on the ECO layout and held the 1.0 views to their rebuild, with exit 0
 in 46 minutes. A first attempt at aad4030 stopped in the build, because the
 patched RTL's synthesis rule made make call itself (mended in tools/).
-Later commits change documents and make's phony list only. The ECO's
+Later commits add the flat timing check of two abutted slices (r22) and change documents; the layouts and the committed views are unchanged. The ECO's
 development run r19 had passed every check but one goal that the
 configuration wrongly repeated (mended before the release).
 
@@ -80,6 +80,7 @@ figures come from r16 and r17. Runs are listed in
 | SLVT share of cells | <= 32% | 6.4% | same | r19, r20 (own check) |
 | Liberty port arcs against the extracted macro, SS/TT/FF | <= 10 ps | 1.1 ps worst | same | r19, r20 (own check) |
 | two abutted slices, east to west, models only, every corner | >= 0 | setup +364.7 ps, hold +107.6 ps | same | r19, r20 (own check) |
+| two abutted slices, flat from the ECO netlist and SPEF, router's timer | >= 0 | setup +18.7 ps at SS, hold +13.0 ps at FF | | r22 (own check) |
 | abstract and pin table against release 1.0 | equal below line 1 | equal | | r19, r20 (own check) |
 | hand-off views as the chip reads them | | 62 items pass | 59 items | r19, r20 (own check) |
 | DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | same | r19, r20 |
@@ -143,8 +144,10 @@ Open, and weaknesses that the checks pass with little margin:
   the ports.
 - The lane count is sixteen and not a parameter; an eight-lane slice would
   be a derivative with another issue rule.
-- No flat timing of two abutted netlists with their SPEF; the abutment check
-  uses the Liberty models.
+- Flat timing of two abutted ECO slices from their netlists and SPEF passes
+  at SS, TT and FF (r22), but it reads setup inside the pair 6.6 ps worse
+  at SS than the slice alone on the router's timer, on adder paths, for a
+  reason not found; hold inside the pair equals the slice alone.
 
 ## Build and test
 
@@ -155,8 +158,9 @@ The test command, which CI runs through `.ci/run`:
 It checks the bench, coverage and mutants on the 1.0 RTL and on the patched
 1.1 copy, runs synthesis and placement of 1.0, proves the placed netlist
 equal to the RTL, runs the early sign-off on the placed design, and holds
-the placement to the floorplan and scan targets. It took about 15 minutes on
-four cores from a clean clone of 97298cf, beside a full sign-off run.
+the placement to the floorplan and scan targets. It took 690 s on four cores
+from a clean clone of the release commit bbf34ed, beside a full sign-off
+run.
 
 | target | what it does |
 |---|---|
@@ -167,7 +171,7 @@ four cores from a clean clone of 97298cf, beside a full sign-off run.
 | `make handoff`, `make eco-handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table of 1.0 (`build/handoff/`) or 1.1 (`build/eco/handoff/`) |
 | `make update-views`, `make update-eco-views` | copy the abstract, the models and the pin table into `views/` or `eco/views/` |
 | `make bench`, `make eco-bench` | the bench runs in Verilator on 1.0, or on the patched copy |
-| `make project-checks`, `make eco-project-checks` | the project's own checks on the 1.0 or the ECO layout: clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, views as the chip reads them, reset X check (and, for the ECO, its abstract and pin table against 1.0's) |
+| `make project-checks`, `make eco-project-checks` | the project's own checks on the 1.0 or the ECO layout: clock tree, thresholds, port structure, scan shift, Liberty arcs, abutment, views as the chip reads them, reset X check (and, for the ECO, flat timing of two abutted slices and its abstract and pin table against 1.0's) |
 | `make eco-picture`, `make eco-layers` | the ECO's picture with its cells framed; the nets and layers whose wiring the ECO changed |
 
 The project needs the machine's `signoff` command, which is its sign-off;
