@@ -87,8 +87,9 @@ Those of release 1.0 below hold for 1.1 too. In addition:
 * The frozen check leaves fill and decap out of its items and fails an
   exception that matches no change, so no fill prefix is listed, although
   the change's plan asked for one.
-* The DRC sample of the ECO run covers 36 windows; whether it includes the
-  window of the change is not reported.
+* DRC is sampled. The release run's draw did not include the window of the
+  change; eight draws on the ECO layout together covered 120 of the 153
+  windows, that window among them, all clean (run r22).
 * No flat timing of abutted 1.1 netlists; the abutment check used the 1.1
   models.
 

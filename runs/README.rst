@@ -229,4 +229,14 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      -
      -
      - ``r21_mutants_second_seed.rst``
+   * - r22
+     - 805199f
+     - flat timing of two abutted ECO slices from netlists and SPEF: every corner passes, hold inside equals the slice alone, setup inside 6.6 ps worse at SS on the router's timer (open); eight DRC draws on the ECO layout clean, 120 of 153 windows, the new cells' window included
+     - +18.7 (pair, router)
+     -
+     - +13.0 (pair, router)
+     -
+     - 0
+     -
+     - ``r22_flat_abutment_and_drc_draws.rst``
 

@@ -64,5 +64,5 @@ bbf34ed is the release.
 
 Not run: the 1.0 configuration's full sign-off (``make signoff-1.0``). Its
 layout is the start, byte for byte, and its views were held to their rebuild.
-DRC covered the sign-off command's sample of 36 windows; whether the sample
-included the window of the change is not reported.
+DRC covered the sign-off command's sample of 36 windows, which did not
+include the window of the change; r22 has seven further draws that did.

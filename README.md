@@ -124,9 +124,11 @@ Open, and weaknesses that the checks pass with little margin:
 - The SRAM's timing and power views are typical only; every figure through
   the SRAMs is an estimate with a 10% derate.
 - DRC runs on 36 of the die's 153 windows, as the sign-off command samples
-  them; the report does not name its windows, so how much of the die the
-  draws on 1.0 and 1.1 covered together is not known (r17, r18, r19). LVS
-  traces metal to pins, since the kit has no LVS deck.
+  them. On the ECO layout eight draws were clean and covered 120 windows
+  together, the window of all seven new cells included (r22, read from the
+  windows' clips by `scripts/drc_windows.py`); 33 windows were in no draw.
+  The 1.0 draws' coverage was not measured. LVS traces metal to pins, since
+  the kit has no LVS deck.
 - The frozen check leaves fill and decap out and fails an exception that
   matches no change, so the ECO's configuration lists no fill prefix,
   although the change's plan asked for one; fill was taken out and put back
