@@ -160,9 +160,9 @@ The test command, which CI runs through `.ci/run`:
 It checks the bench, coverage and mutants on the 1.0 RTL and on the patched
 1.1 copy, runs synthesis and placement of 1.0, proves the placed netlist
 equal to the RTL, runs the early sign-off on the placed design, and holds
-the placement to the floorplan and scan targets. It took 690 s on four cores
-from a clean clone of the release commit bbf34ed, beside a full sign-off
-run.
+the placement to the floorplan and scan targets. It took 671 s on four cores
+from a clean clone of 4906015 with the machine otherwise idle, and 690 s on
+the release commit bbf34ed beside a full sign-off run.
 
 | target | what it does |
 |---|---|
