@@ -243,12 +243,14 @@ puts $report [format "routed: setup %.2f ps, hold %.2f ps; targets setup %.1f ps
 if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
   set places [dict create]
   foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
-  global_route -start_incremental
-  if {$setup < $eco_setup_target} { repair_timing -setup -setup_margin $eco_setup_target }
-  if {$hold < $eco_hold_target} { repair_timing -hold -hold_margin $eco_hold_target }
+  # Start cells stay locked through repair as well as legalization, since
+  # repair legalizes the buffers that it adds and would move neighbours.
   foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
+  global_route -start_incremental
+  if {$setup < $eco_setup_target} { repair_timing -setup -setup_margin $eco_setup_target }
+  if {$hold < $eco_hold_target} { repair_timing -hold -hold_margin $eco_hold_target }
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -326,7 +328,9 @@ close $report
 # SCAN CHAINS
 # Traced from each scan input through buffers and inverters, in the format
 # of the stitch stage's report.
-proc scan_link {net depth} {
+# Whether a net reaches a scan input or a scan output through buffers and
+# inverters alone, however many hold repair put in a row.
+proc scan_link {net} {
   foreach bterm [$net getBTerms] {
     if {[string match "$::scan_out_bus\\\[*" [$bterm getName]]} { return 1 }
   }
@@ -334,9 +338,9 @@ proc scan_link {net depth} {
     if {![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
     set inst [$iterm getInst]
-    if {$depth > 0 && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL" && [scan_link $out [expr {$depth - 1}]]} { return 1 }
+      if {$out ne "NULL" && [scan_link $out]} { return 1 }
     }
   }
   return 0
@@ -359,7 +363,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       set master [[$inst getMaster] getName]
       if {[regexp $scan_flop_regex $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV)} $master] && [scan_link [[$inst findITerm Y] getNet] 3]} {
+      } elseif {[regexp {^(BUF|INV)} $master] && [scan_link [[$inst findITerm Y] getNet]]} {
         lappend links $inst
       }
     }

@@ -126,6 +126,29 @@ ECO's ``6_final`` files. Its report (``build/eco/layout/reports/7_eco.txt``):
   netlist reader refused; the cells were renamed. A first window of 8 um
   around the connected cells took out 2,253 fill cells; 2 um served.
 
+Repair round
+------------
+
+The round never opened on the change, so after the release it was run once
+in a scratch folder with the hold target raised to 14 ps
+(``ECO_HOLD_TARGET=14``), which the 1.0 layout itself misses. That trial
+found two faults, mended in the stage:
+
+* The chain report traced scan links through at most three buffers, and
+  hold repair put a fourth on ``w_scan_in[3]``, so the stage stopped
+  ("chain 3 splits or ends after position 0"). It now follows buffers and
+  inverters to any depth.
+* Start cells were locked only around the detailed placer, and repair
+  legalizes its own buffers, so it moved 2,353 start cells and resized 41.
+  The start cells are now locked before repair.
+
+With the locks in place the same trial moved and resized no start cell, but
+its 368 hold buffers found sites only in the fill window and far beyond it,
+and setup fell to -3.7 ps. A round therefore serves a few endpoints of the
+change, not a repair of the whole block. The ECO stage on the real change
+still gives the same layout (DEF and netlist sha256 as in r20) and the same
+chain report.
+
 Results
 -------
 
