@@ -46,7 +46,7 @@ counts, nine planted faults caught and the record held), passed every own
 check on the ECO layout and held the 1.0 views to their rebuild, with exit 0
 in 46 minutes. A first attempt at aad4030 stopped in the build, because the
 patched RTL's synthesis rule made make call itself (mended in tools/).
-Later commits add the flat timing check of two abutted slices (r22) and change documents; the layouts and the committed views are unchanged. The ECO's
+Later commits add the flat timing check of two abutted slices (r22), mend the ECO stage's repair round, which never opened on this change (r19), and change documents; the layouts and the committed views are unchanged. The ECO's
 development run r19 had passed every check but one goal that the
 configuration wrongly repeated (mended before the release).
 
