@@ -51,8 +51,12 @@ development run r19 had passed every check but one goal that the
 configuration wrongly repeated (mended before the release).
 
 Release notes for both releases: [doc/release_notes.rst](doc/release_notes.rst).
-To rebuild release 1.0 exactly, check out commit 3cc5957 and run `make gds`
-(or `make signoff` there for its whole sign-off).
+To rebuild release 1.0 exactly, check out commit 3cc5957 and run `make gds`.
+An older release commit rebuilds its layout with `make gds` (and 1.1's ECO
+with `make eco-layout`), but its sign-off is run again from the current
+commit, where the 1.0 and 1.1 configurations stay as released: the lock now
+also holds the fast grade's limits (`signoff/mdp_slice_fast.limits.toml`),
+which the older commits lack, so their own lock check no longer passes.
 
 ## Targets and results
 
