@@ -3,9 +3,12 @@ LAYOUT_DIR := build/mdp_slice
 LAYOUT_LOG_DIR := $(LAYOUT_DIR)/logs
 LAYOUT_STAMP_DIR := $(LAYOUT_DIR)/stamps
 LAYOUT_SDC := constraints/flow.sdc
+# A speed grade's own layout settings, sourced after flow/settings.tcl; empty,
+# the standard grade's are used.
+LAYOUT_SETTINGS :=
 SYNTH_NETLIST ?= build/mdp_slice/1_synth.v
 
-LAYOUT_COMMON = flow/stage.tcl flow/settings.tcl flow/procs.tcl tools/hooks/stage.tcl $(FLOW_SDC_FILES)
+LAYOUT_COMMON = flow/stage.tcl flow/settings.tcl flow/procs.tcl tools/hooks/stage.tcl $(FLOW_SDC_FILES) $(LAYOUT_SETTINGS)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl flow/guides.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS = $(LAYOUT_DIR)/3_place.def flow/settings.tcl flow/picture.tcl
@@ -47,6 +50,7 @@ define layout_stage
 	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def
 	@start=$$(date +%s); \
 	LAYOUT_SCRIPT=$(2) LAYOUT_CHECKS=$(3) RESULTS_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(LAYOUT_SDC) \
+	  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	  $(LAYOUT_RUN) > $(LAYOUT_LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_LOG_DIR)/$(1).time
 endef

@@ -2,9 +2,13 @@
 SYNTH_NETLIST := build/mdp_slice/1_synth.v
 SYNTH_DIR := build/syn
 SYNTH_RTL_DIR := rtl
+# A speed grade names its own flow constraints and a script of its own
+# synthesis settings; empty, the standard grade's are used.
+SYNTH_SDC :=
+SYNTH_GRADE_SCRIPT :=
 # The views and abutment constraints serve the hand-off checks only.
 FLOW_SDC_FILES = $(filter-out constraints/views.sdc constraints/abutment.sdc,$(sort $(wildcard constraints/*.sdc)))
-SYNTH_INPUTS = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) $(FLOW_SDC_FILES) tools/synth.tcl
+SYNTH_INPUTS = $(sort $(wildcard $(SYNTH_RTL_DIR)/*.v)) $(FLOW_SDC_FILES) tools/synth.tcl $(SYNTH_GRADE_SCRIPT)
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 # Run-time copies of the slow libraries, unpacked, for every threshold flavour.
@@ -33,7 +37,8 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) | $(SYNTH_LIBRARIES)
 	@mkdir -p $(@D)
 	rm -f $@
 	@start=$$(date +%s); \
-	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) \
+	  SYNTH_GRADE_SCRIPT=$(SYNTH_GRADE_SCRIPT) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	cat $(SYNTH_DIR)/reports/summary.txt; \
 	echo "synthesis took $$(( $$(date +%s) - start )) s"
 

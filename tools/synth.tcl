@@ -41,7 +41,11 @@ set_design_rules -same_polarity
 set_tie_cells -per_port
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/flow.sdc
+# A speed grade names its own flow constraints, which read the shared ones, so
+# constraint files may read anywhere below the project's folder.
+set env(DESIGN_DIR) [pwd]
+set sdc_file [expr {[info exists env(SYNTH_SDC)] && $env(SYNTH_SDC) ne "" ? $env(SYNTH_SDC) : "constraints/flow.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # CLOCK GATES
 set_dont_touch [get_cells -hierarchical *.u_icg]
@@ -51,9 +55,15 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 # for what placement loses. The reports below are timed at the layout's again.
 set_timing_derate -late -cell_delay 1.10
 
+# GRADE SETTINGS
+# A speed grade may add settings of its own and change the options of the
+# synthesis run below.
+set synthesize_options {-effort high}
+if {[info exists env(SYNTH_GRADE_SCRIPT)] && $env(SYNTH_GRADE_SCRIPT) ne ""} { source $env(SYNTH_GRADE_SCRIPT) }
+
 # SYNTHESIS
 file delete -force $build_dir/stages
-synthesize -effort high -stages $build_dir/stages
+synthesize {*}$synthesize_options -stages $build_dir/stages
 set_timing_derate -late -cell_delay 1.05
 
 # REPORTS
