@@ -178,3 +178,8 @@ set eco_hold_target 12
 foreach name {eco_setup_target eco_hold_target} {
   if {[info exists ::env([string toupper $name])]} { set $name $::env([string toupper $name]) }
 }
+
+# GRADE
+# A speed grade's own settings follow the shared ones. Unset, as for the
+# standard grade, nothing changes.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} { source $::env(LAYOUT_SETTINGS) }

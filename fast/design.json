@@ -1,0 +1,76 @@
+{
+ "top": "mdp_slice",
+ "files": [
+  "build/fast/src/rtl/mdp_bank_acc.v",
+  "build/fast/src/rtl/mdp_bank_ctrl.v",
+  "build/fast/src/rtl/mdp_clock_gate.v",
+  "build/fast/src/rtl/mdp_column.v",
+  "build/fast/src/rtl/mdp_config.v",
+  "build/fast/src/rtl/mdp_element_select.v",
+  "build/fast/src/rtl/mdp_issue.v",
+  "build/fast/src/rtl/mdp_lane.v",
+  "build/fast/src/rtl/mdp_port_regs.v",
+  "build/fast/src/rtl/mdp_read_xbar.v",
+  "build/fast/src/rtl/mdp_slice.v",
+  "build/fast/src/rtl/mdp_sram.v",
+  "build/fast/src/rtl/mdp_write_xbar.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.842,
+   "target_ns": 0.842
+  }
+ ],
+ "reset": {
+  "port": "n_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "mdp_slice_tb",
+  "files": [
+   "build/fast/src/model/mdp_model_pkg.sv",
+   "build/fast/src/tb/mdp_slice_test_pkg.sv",
+   "build/fast/src/tb/mdp_slice_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 2,
+  "plusargs": [
+   "+test=workload",
+   "+test=credits",
+   "+test=pairing",
+   "+test=forwarding",
+   "+test=rows",
+   "+test=config",
+   "+test=gates",
+   "+test=reset",
+   "+test=issue_control",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "build/fast/src/model/mdp_model_pkg.sv",
+ "macros": [
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "fast/settings.tcl",
+  "sdc": [
+   "fast/constraints/flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_groups_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
