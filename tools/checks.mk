@@ -10,6 +10,8 @@ CHECK_DEF := $(CHECK_INPUT_DIR)/6_final.def
 CHECK_SPEF := $(CHECK_INPUT_DIR)/6_final.spef
 CHECK_NETLIST := $(CHECK_INPUT_DIR)/6_final.v
 CHECK_CHAINS := $(CHECK_INPUT_DIR)/reports/3_scan_chains.txt
+# A speed grade names the folder of its own func.sdc and abutment.sdc.
+CHECK_SDC_DIR := constraints
 
 # The netlist checks read no LEF, so fill, decap and tap cells become empty
 # boxes (STA-0198). The scripts themselves count every other cell that has no
@@ -36,7 +38,8 @@ endef
 
 # CLOCK TREE
 check-clock: $(CHECK_DEF) $(CHECK_SPEF)
-	$(call run_check,clock,DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) $(CHECK_RUN) scripts/check_clock.tcl)
+	$(call run_check,clock,DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC_DIR)/func.sdc \
+	  $(CHECK_RUN) scripts/check_clock.tcl)
 
 # THRESHOLD SHARE
 check-vt: $(CHECK_NETLIST)
@@ -86,7 +89,8 @@ check-flat-abutment: $(CHECK_NETLIST) $(CHECK_SPEF)
 	for corner in $(FLAT_CORNERS); do \
 	  start=$$(date +%s); \
 	  CHECK_CORNER=$$corner CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) CHECK_FILE=$(FLAT_DIR)/$$corner \
-	    LAYOUT_SCRIPT=scripts/check_flat_abutment.tcl $(FLAT_RUN) > $(FLAT_DIR)/$$corner.log 2>&1; status=$$?; \
+	    ABUTMENT_SDC=$(CHECK_SDC_DIR)/abutment.sdc LAYOUT_SCRIPT=scripts/check_flat_abutment.tcl $(FLAT_RUN) \
+	    > $(FLAT_DIR)/$$corner.log 2>&1; status=$$?; \
 	  grep -qx "PASS: $$corner flat abutment" $(FLAT_DIR)/$$corner.log || status=1; \
 	  [ $$status -eq 0 ] || failed=1; \
 	  grep -E "^(PASS|FAIL|$$corner )" $(FLAT_DIR)/$$corner.log >> $(FLAT_DIR)/result.txt \

@@ -9,6 +9,11 @@ HANDOFF_DIR := build/handoff
 VIEWS_LAYOUT_DIR := $(LAYOUT_DIR)
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
+# A speed grade keeps its views, abutment and mode constraints in a folder of
+# its own under the same names. They read one another and the shared files in
+# constraints/, so every file of that folder is an input of each view.
+VIEWS_SDC_DIR := constraints
+VIEWS_GRADE_SDC = $(filter-out constraints/%,$(sort $(wildcard $(VIEWS_SDC_DIR)/*.sdc)))
 # The views are written again when these rules change, since they add the note.
 VIEWS_RULES := tools/views.mk
 ROUTED_FILES := 6_final.def 6_final.v 6_final.spef 6_final.gds 6_final.odb
@@ -64,12 +69,12 @@ $(addprefix $(VIEWS_ROUTED)/,$(filter-out 6_final.odb,$(ROUTED_FILES))): $(VIEWS
 
 # TIMING MODELS
 MODEL_INPUTS = $(VIEWS_ROUTED)/6_final.odb $(VIEWS_ROUTED)/6_final.spef flow/settings.tcl flow/views_procs.tcl \
-  flow/views.tcl constraints/views.sdc constraints/derates.sdc $(VIEWS_RULES)
+  flow/views.tcl $(VIEWS_SDC_DIR)/views.sdc constraints/derates.sdc $(VIEWS_GRADE_SDC) $(VIEWS_RULES)
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,model_$(corner),$(MODEL_INPUTS))))
 
 $(VIEWS_DIR)/mdp_slice_%.lib: $(VIEWS_STAMP_DIR)/model_%.sha256
 	@rm -f $@ $@.raw
-	$(call views_session,model_$*,flow/views.tcl,VIEW_CORNER=$* SDC_FILE=constraints/views.sdc VIEW_FILE=$@.raw)
+	$(call views_session,model_$*,flow/views.tcl,VIEW_CORNER=$* SDC_FILE=$(VIEWS_SDC_DIR)/views.sdc VIEW_FILE=$@.raw)
 	$(call views_note,/*, */)
 
 # ABSTRACT
@@ -84,12 +89,12 @@ $(VIEWS_DIR)/mdp_slice.lef: $(VIEWS_STAMP_DIR)/abstract.sha256
 # MODE CONSTRAINTS
 MODE_INPUTS = $(VIEWS_ROUTED)/6_final.odb $(VIEWS_ROUTED)/6_final.spef flow/settings.tcl flow/views_procs.tcl \
   flow/views_sdc.tcl $(filter-out constraints/views.sdc constraints/abutment.sdc,$(sort $(wildcard constraints/*.sdc))) \
-  $(VIEWS_RULES)
+  $(VIEWS_GRADE_SDC) $(VIEWS_RULES)
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_stamp,sdc_$(mode),$(MODE_INPUTS))))
 
 $(VIEWS_DIR)/mdp_slice_%.sdc: $(VIEWS_STAMP_DIR)/sdc_%.sha256
 	@rm -f $@ $@.raw
-	$(call views_session,sdc_$*,flow/views_sdc.tcl,SDC_FILE=constraints/$*.sdc VIEW_FILE=$@.raw)
+	$(call views_session,sdc_$*,flow/views_sdc.tcl,SDC_FILE=$(VIEWS_SDC_DIR)/$*.sdc VIEW_FILE=$@.raw)
 	$(call views_note,#)
 
 # PIN TABLE
@@ -117,21 +122,22 @@ $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 # PORT ARCS AGAINST THE FLAT MACRO
 # Each corner has a flat session and a model session, and the comparison
 # reads the slacks of both.
-SLACK_INPUTS = flow/settings.tcl flow/views_procs.tcl constraints/views.sdc constraints/clocks.sdc \
-  constraints/derates.sdc scripts/port_slacks.tcl
+SLACK_INPUTS = flow/settings.tcl flow/views_procs.tcl $(VIEWS_SDC_DIR)/views.sdc constraints/clocks.sdc \
+  constraints/derates.sdc $(VIEWS_GRADE_SDC) scripts/port_slacks.tcl
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,flat_$(corner),$(VIEWS_ROUTED)/6_final.odb $(VIEWS_ROUTED)/6_final.spef $(SLACK_INPUTS))))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_stamp,model_slacks_$(corner),$(VIEWS_DIR)/mdp_slice_$(corner).lib $(VIEWS_ROUTED)/6_final.v $(SLACK_INPUTS))))
 
 $(VIEWS_DIR)/slacks/flat_%.tsv: $(VIEWS_STAMP_DIR)/flat_%.sha256
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(call views_session,slacks_flat_$*,scripts/port_slacks.tcl,CHECK_CORNER=$* CHECK_SIDE=flat CHECK_FILE=$@)
+	$(call views_session,slacks_flat_$*,scripts/port_slacks.tcl,CHECK_CORNER=$* CHECK_SIDE=flat \
+	  VIEWS_SDC=$(VIEWS_SDC_DIR)/views.sdc CHECK_FILE=$@)
 
 $(VIEWS_DIR)/slacks/model_%.tsv: $(VIEWS_STAMP_DIR)/model_slacks_%.sha256
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(call views_session,slacks_model_$*,scripts/port_slacks.tcl,CHECK_CORNER=$* CHECK_SIDE=model \
-	  CHECK_LIB=$(VIEWS_DIR)/mdp_slice_$*.lib CHECK_FILE=$@)
+	  VIEWS_SDC=$(VIEWS_SDC_DIR)/views.sdc CHECK_LIB=$(VIEWS_DIR)/mdp_slice_$*.lib CHECK_FILE=$@)
 
 SLACK_FILES = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/slacks/flat_$(corner).tsv $(VIEWS_DIR)/slacks/model_$(corner).tsv)
 $(eval $(call views_stamp,check_views,$(SLACK_FILES) scripts/check_views.tcl))
@@ -144,8 +150,8 @@ $(VIEWS_DIR)/check_views.txt: $(VIEWS_STAMP_DIR)/check_views.sha256
 # ABUTMENT
 # Every corner runs before the verdict, so that the slacks of all three show.
 CHECK_ABUTMENT_INPUTS = $(VIEWS_ROUTED)/6_final.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/mdp_slice_$(corner).lib) \
-  flow/settings.tcl flow/views_procs.tcl constraints/abutment.sdc constraints/clocks.sdc constraints/derates.sdc \
-  scripts/check_abutment.tcl
+  flow/settings.tcl flow/views_procs.tcl $(VIEWS_SDC_DIR)/abutment.sdc constraints/clocks.sdc constraints/derates.sdc \
+  $(VIEWS_GRADE_SDC) scripts/check_abutment.tcl
 $(eval $(call views_stamp,check_abutment,$(CHECK_ABUTMENT_INPUTS)))
 
 $(VIEWS_DIR)/check_abutment.txt: $(VIEWS_STAMP_DIR)/check_abutment.sha256
@@ -155,7 +161,8 @@ $(VIEWS_DIR)/check_abutment.txt: $(VIEWS_STAMP_DIR)/check_abutment.sha256
 	for corner in $(VIEWS_CORNERS); do \
 	  start=$$(date +%s); \
 	  CHECK_CORNER=$$corner CHECK_LIB=$(VIEWS_DIR)/mdp_slice_$$corner.lib CHECK_FILE=$(VIEWS_DIR)/abutment/$$corner \
-	    VIEWS_ROUTED=$(VIEWS_ROUTED) LAYOUT_SCRIPT=scripts/check_abutment.tcl $(VIEWS_RUN) \
+	    ABUTMENT_SDC=$(VIEWS_SDC_DIR)/abutment.sdc VIEWS_ROUTED=$(VIEWS_ROUTED) LAYOUT_SCRIPT=scripts/check_abutment.tcl \
+	    $(VIEWS_RUN) \
 	    > $(VIEWS_LOG_DIR)/abutment_$$corner.log 2>&1 || failed=1; \
 	  echo "abutment_$$corner took $$(( $$(date +%s) - start )) s" > $(VIEWS_LOG_DIR)/abutment_$$corner.time; \
 	  grep -E "^(PASS|FAIL|$$corner )" $(VIEWS_LOG_DIR)/abutment_$$corner.log >> $@.new \
