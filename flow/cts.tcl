@@ -50,6 +50,7 @@ estimate_parasitics -placement
 report_clock_tree $reports/4_clock_tree_built.txt
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_channel_rule} { clear_sram_channels $reports/4_channel_hold.txt 1 }
 detailed_placement
 check_placement
 

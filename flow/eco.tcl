@@ -21,6 +21,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
   global_route -start_incremental
   if {$setup < $eco_setup_target} { repair_timing -setup -setup_margin $eco_setup_target }
   if {$hold < $eco_hold_target} { repair_timing -hold -hold_margin $eco_hold_target }
+  if {$hold_channel_rule} { clear_sram_channels $reports/5_eco_channel_hold.txt 1 }
   detailed_placement
   check_placement
   set touched [dict create]

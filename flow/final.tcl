@@ -12,6 +12,7 @@ report_worst_slack -min >> $reports/6_final_slack.txt
 report_tns >> $reports/6_final_slack.txt
 report_design_area
 report_utilization $reports/6_final_area.txt
+if {$hold_channel_rule} { clear_sram_channels $reports/6_channel_hold.txt 0 }
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

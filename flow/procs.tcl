@@ -470,3 +470,136 @@ proc read_extracted {spef} {
   foreach corner {slow fast} { read_spef -corner $corner $spef }
   return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
+
+# The channels between facing SRAMs, as {xMin yMin xMax yMax} in database units.
+proc sram_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set channels {}
+  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+    set gap [expr {[lindex $right 0] - [lindex $left 2]}]
+    if {abs($gap - $::sram_channel * $dbu) > 0.054 * $dbu} continue
+    lappend channels [list [lindex $left 2] [lindex $left 1] [lindex $right 0] [lindex $left 3]]
+  }
+  if {[llength $channels] != [llength $::sram_pairs]} {
+    error "found [llength $channels] SRAM channels, expected [llength $::sram_pairs]"
+  }
+  return $channels
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc channel_of {channels point} {
+  lassign $point x y
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $index }
+    incr index
+  }
+  return -1
+}
+
+# The loads that a hold buffer reaches through other hold buffers.
+proc hold_buffer_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set next [$load getInst]
+      if {$next eq $inst} continue
+      if {[regexp {^hold\d+$} [$next getName]]} {
+        lappend loads {*}[hold_buffer_loads $next]
+      } else {
+        lappend loads $next
+      }
+    }
+  }
+  return $loads
+}
+
+# A hold buffer that repair put into an SRAM channel stays there where it
+# serves an SRAM input or a cell of that channel, such as an accumulator
+# register. Returns the others, each with the middle of its loads outside
+# the channels, and counts every kind in the dictionary named by counts.
+proc channel_hold_buffers {channels counts_name} {
+  upvar $counts_name counts
+  set counts [dict create sram 0 local 0 other 0]
+  set others {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]]} continue
+    set channel [channel_of $channels [inst_center $inst]]
+    if {$channel < 0} continue
+    set loads [hold_buffer_loads $inst]
+    if {[llength [lmap load $loads { if {[[$load getMaster] isBlock]} { set load } else continue }]]} {
+      dict incr counts sram
+      continue
+    }
+    set outside [lmap load $loads { if {[channel_of $channels [inst_center $load]] != $channel} { set load } else continue }]
+    if {$outside eq ""} {
+      dict incr counts local
+      continue
+    }
+    dict incr counts other
+    set x 0
+    set y 0
+    foreach load $outside {
+      lassign [inst_center $load] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    lappend others [list $inst [expr {$x / [llength $outside]}] [expr {$y / [llength $outside]}]]
+  }
+  return $others
+}
+
+# Moves the other hold buffers to the middle of their loads, or above the
+# channel where that middle falls inside one, and legalizes. Legalization can
+# push a buffer back into a crowded channel, so a later round puts it above
+# its channel, two rows higher each time. With move 0 the buffers are only
+# counted.
+proc clear_sram_channels {file move} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set channels [sram_channels]
+  set others [channel_hold_buffers $channels counts]
+  set found [dict get $counts other]
+  set moved 0
+  set round 0
+  while {$move && $others ne "" && $round < 4} {
+    foreach other $others {
+      lassign $other inst x y
+      set inside [channel_of $channels [list $x $y]]
+      if {$inside < 0 && $round > 0} { set inside [channel_of $channels [inst_center $inst]] }
+      if {$inside >= 0} {
+        set y [expr {[lindex $channels $inside 3] + round($::sram_halo * $dbu) + 2 * $round * $row_height}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+    detailed_placement
+    set others [channel_hold_buffers $channels counts]
+    incr round
+  }
+  set out [open $file w]
+  puts $out "hold buffers in the SRAM channels"
+  puts $out "toward SRAM inputs [dict get $counts sram]"
+  puts $out "toward cells of the same channel [dict get $counts local]"
+  puts $out "toward other cells [dict get $counts other]"
+  if {$move} { puts $out "found $found toward other cells, $moved moves in $round rounds" }
+  close $out
+  if {$move && $others ne ""} { error "[llength $others] hold buffers stay in the SRAM channels (see $file)" }
+}

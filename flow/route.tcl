@@ -12,6 +12,7 @@ global_route -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+if {$hold_channel_rule} { clear_sram_channels $reports/5_channel_hold.txt 1 }
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -156,6 +156,11 @@ set sram_clock_pins {rclk wclk}
 set sram_clock_buffers {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set sram_clock_candidates 4
 set hold_margin 10
+# Where this is set, a hold buffer that repair puts into an SRAM channel and
+# that serves neither an SRAM input nor a cell of that channel is moved out
+# after each hold repair, so that the channels keep their room for the SRAM
+# and accumulator wiring.
+set hold_channel_rule 0
 
 # ROUTE
 set fill_cells {}

@@ -15,7 +15,8 @@ foreach lib [corner_libs $corner] { read_liberty $lib }
 read_liberty $::env(CHECK_LIB)
 read_verilog $wrapper
 link_design ${design}_pair
-read_sdc $root/constraints/abutment.sdc
+set abutment_sdc [expr {[info exists ::env(ABUTMENT_SDC)] ? $::env(ABUTMENT_SDC) : "constraints/abutment.sdc"}]
+read_sdc [file join $root $abutment_sdc]
 
 # WEST TO EAST
 # Each bit of the interface must be timed from the west slice into the east

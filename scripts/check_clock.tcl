@@ -21,7 +21,8 @@ read_liberty $sram_lib
 read_def $::env(DEF_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc $root/constraints/func.sdc
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+read_sdc [file join $root $sdc_file]
 set_propagated_clock [all_clocks]
 
 set failures 0

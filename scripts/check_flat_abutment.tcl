@@ -5,6 +5,7 @@ set corner $::env(CHECK_CORNER)
 set netlist $::env(CHECK_NETLIST)
 set spef $::env(CHECK_SPEF)
 set prefix $::env(CHECK_FILE)
+set abutment_sdc [file join $root [expr {[info exists ::env(ABUTMENT_SDC)] ? $::env(ABUTMENT_SDC) : "constraints/abutment.sdc"}]]
 set_thread_count $thread_count
 
 # PAIR
@@ -149,7 +150,7 @@ link_design ${design}_pair
 read_spef -path west $spef
 read_spef -path east $spef
 read_spef $boundary
-read_sdc $root/constraints/abutment.sdc
+read_sdc $abutment_sdc
 report_parasitic_annotation -report_unannotated > $prefix.annotation.txt
 
 # PARASITICS
@@ -261,7 +262,7 @@ foreach check $checks {
 # gives the figure that the inside group is compared with.
 link_design $design
 read_spef $spef
-read_sdc $root/constraints/abutment.sdc
+read_sdc $abutment_sdc
 foreach check $checks {
   set block [worst_path [expr {$check eq "setup" ? "max" : "min"}]]
   incr failures [show $corner $check block $block]

@@ -34,7 +34,8 @@ if {$side eq "flat"} {
 # The clock and derates of the views, with the sign-off clock driver. Every
 # port is timed from the edge at the clock port, so that each slack holds the
 # whole arc, the clock tree inside the macro included.
-read_sdc $root/constraints/views.sdc
+set views_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "constraints/views.sdc"}]
+read_sdc [file join $root $views_sdc]
 source $root/constraints/clocks.sdc
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]

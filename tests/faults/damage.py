@@ -108,10 +108,40 @@ def move_lef_pin(text):
                   f"{float(pin.group(4)) + 0.256:.3f}", text, count=1)
 
 
+# One east pin of the pin table moves up by a quarter of a micron
+def move_table_pin(text):
+    return re.sub(r"^(e_fill_data\[0\],output,east,\w+,)([0-9.]+)",
+                  lambda row: f"{row.group(1)}{float(row.group(2)) + 0.256:.3f}", text, count=1, flags=re.M)
+
+
+# The func budgets of w_cmd_valid as the committed release 1.0 table gives them
+def release_budget(text):
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "views", "mdp_slice_pins.csv")
+    with open(committed) as handle:
+        found = re.search(r"^w_cmd_valid,(?:[^,\n]*,){6}([^,\n]*,[^,\n]*),", handle.read(), re.M)
+    if not found:
+        sys.exit(f"damage.py: no row of w_cmd_valid in {committed}")
+    return re.sub(r"^(w_cmd_valid,(?:[^,\n]*,){6})[^,\n]*,[^,\n]*,", lambda row: f"{row.group(1)}{found.group(1)},",
+                  text, count=1, flags=re.M)
+
+
+# The parasitics of e_inst_idx[1], a net between abutted slices, are removed
+def drop_port_net(text):
+    found = re.search(r"^\*(\d+) e_inst_idx\[1\]$", text, re.M)
+    if not found:
+        sys.exit("damage.py: no net e_inst_idx[1] in the name map")
+    start = text.find(f"*D_NET *{found.group(1)} ")
+    end = text.find("*END", start)
+    if start < 0 or end < 0:
+        sys.exit("damage.py: no parasitics of e_inst_idx[1]")
+    return text[:start] + text[end + len("*END"):].lstrip("\n")
+
+
 def main():
     damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin,
                "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold,
-               "move_lef_pin": move_lef_pin}
+               "move_lef_pin": move_lef_pin, "move_table_pin": move_table_pin, "release_budget": release_budget,
+               "drop_port_net": drop_port_net}
     if len(sys.argv) != 3 or sys.argv[1] not in damages:
         sys.exit(f"usage: damage.py {'|'.join(damages)} FILE")
     kind, path = sys.argv[1:]
