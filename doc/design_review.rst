@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed by reading and arithmetic against the requirements,
 once before design work (R1 to R11), once more after the layout was signed
-off (R12 to R14), and once for the release 1.1 change (C1 to C5), before that
-work was done. Each finding below was shown with a failing case. The first
-review's fixes went into the plan before the RTL was written; the second
-review's went into the specification, the reference model and the testbench,
-and the RTL needed none. The last column names the testbench run
+off (R12 to R14), once for the release 1.1 change (C1 to C5) and once for
+the 1.1875 GHz speed grade (S1 to S8), each before that work was done. Each
+finding below was shown with a failing case. The first review's fixes went
+into the plan before the RTL was written; the second review's went into the
+specification, the reference model and the testbench, and the RTL needed
+none. The speed grade's fixes went into its plan, its checks and its flow
+settings. The last column names the testbench run
 (``+test=...``) or the layout run that covers the finding.
 
 .. list-table::
@@ -206,4 +208,77 @@ and the RTL needed none. The last column names the testbench run
      - ``issue_control`` run (resets first sampled at E3 to E6 of a pair's
        second group under both values, rows read back; CONFIG directly ahead
        of a pair)
-
+   * - S1
+     - The pin table carries each port's func budgets from the limits, so a
+       fast table cannot equal release 1.0's line for line (1,518 of 1,519
+       rows differ), and copying 1.0's budgets would hand the chip those of
+       a 941 ps part.
+     - high
+     - The abstract is compared line for line below its generated-by line,
+       and the pin table column by column: geometry, driver, load and shift
+       columns equal to 1.0's, func columns equal to the fast limits.
+     - ``make check-fast-views`` (drop-in check), with three planted faults
+       in the fast configuration: a moved pin in the abstract, a moved pin
+       in the table and 1.0's func budgets in the table
+   * - S2
+     - The worst setup paths at 941 ps are the E3 multiply and the E4 dot
+       sum, not the accumulator loop. At 842 ps they fall to about -67 ps
+       and need about 88 ps for the +20 ps aim, while the plan's levers
+       acted on the loop only.
+     - high
+     - The first trial ranks the path groups by the gain needed at 842 ps,
+       and E3 gets levers of its own, cheapest first.
+     - The ranked table of run r23, and the fast sign-off setup figure
+       (r23, r24)
+   * - S3
+     - The floorplan check holds placement utilization to 53% -1.5/+4
+       points, and 1.0 sits at 55.3%, so about 210 um2 remain for a faster
+       netlist and its hold buffers.
+     - high
+     - An area budget of about 210 um2 at placement, spent on E3 first;
+       threshold swaps ahead of upsizing; utilization measured in the first
+       trial.
+     - ``make fast-check-floorplan`` on the fast placement (in CI), and the
+       global-route overflow in r23 and r24
+   * - S4
+     - Every SRAM signal pin faces an accumulator channel, and the SRAM
+       inputs need 50 ps of hold. With hold buffers kept out of the
+       channels each net would detour through the channel mouth, and early
+       SRAM clocks took 77.7 ps of the 80 ps skew in r15.
+     - high
+     - Hold buffers of SRAM inputs may stand beside the pins, and those of
+       cells in the same channel beside their cells. Other hold buffers are
+       moved out of the channels after each hold repair (the flow's channel
+       rule, set for the fast grade). SRAM clocks stay at the middle of the
+       register arrivals.
+     - Hold at FF into the SRAM inputs in the fast sign-off, the clock
+       check's skew, and the layout's count of hold buffers in the channels
+       (r24)
+   * - S5
+     - The worst loop path runs from ``result`` back to ``result`` of one
+       register, so retiming keeps that register and skew cannot help it.
+     - medium
+     - The plan states the loop's floor and drops retiming there.
+     - The loop's rows in the ranked tables of r23
+   * - S6
+     - The lock holds the fast limits file, which the project lacked, so
+       every configuration's lock check failed.
+     - medium
+     - The first landing copies the file, and the README says that older
+       release commits rebuild their layouts with ``make gds`` and are signed
+       off again from the current commit.
+     - The lock check in CI
+   * - S7
+     - 55% of 842 ps is 463.1 ps, and a budget of 463 ps is below the
+       locked one.
+     - low
+     - The fast SDC computes the func budgets from the period, as the shift
+       constraints do.
+     - The sign-off ``sdc`` check of the fast configuration
+   * - S8
+     - The SRAM pins land on M4 tracks only at y = 0.27 um, so a move north
+       keeps them on track only by multiples of eight rows (2.16 um).
+     - low
+     - SRAMs move in x, and in y only by multiples of 2.16 um.
+     - The floorplan check's SRAM rules and the router's pin access on the
+       fast layout; the fast grade keeps the standard SRAM places
