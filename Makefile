@@ -267,6 +267,17 @@ $(FAST_TARGETS): fast-src
 
 .PHONY: fast-src $(FAST_TARGETS)
 
+# The fast grade's routed picture.
+FAST_PICTURE := doc/images/mdp_slice_fast.png
+
+fast-picture: $(FAST_DIR)/layout/6_final.def flow/picture.tcl
+	@mkdir -p $(FAST_DIR)/layout/logs
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$(FAST_PICTURE) \
+	  openroad -no_splash -threads 4 -exit flow/picture.tcl > $(FAST_DIR)/layout/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FAST_DIR)/layout/logs/picture.log; exit 1; }
+
+.PHONY: fast-picture
+
 # SIGN-OFF OF THE FAST GRADE
 # Coverage and mutants run here only where a patch of the grade makes its RTL
 # differ from release 1.1's, whose configuration runs them otherwise.
