@@ -297,16 +297,20 @@ fast-signoff-full: fast-gds fast-synth fast-src
 	$(MAKE) --no-print-directory fast-handoff
 	signoff run $(FAST_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES)
 
-# The fast grade alone: layout, the sign-off command at the release bars and
-# every own check on its layout. Every step runs even when an earlier one
-# fails, and the target fails if any did.
+# The routed netlist proved equal to the grade's RTL.
+fast-equiv-final: fast-src
+	$(MAKE) --no-print-directory fast-equiv NETLIST=$(FAST_DIR)/layout/6_final.v
+
+# The fast grade alone: layout, the sign-off command at the release bars, the
+# routed netlist against the RTL and every own check on its layout. Every
+# step runs even when an earlier one fails, and the target fails if any did.
 signoff-fast:
 	@failed=""; \
-	for step in fast-signoff-full fast-project-checks; do \
+	for step in fast-signoff-full fast-equiv-final fast-project-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: fast-signoff-function fast-signoff-mutants fast-signoff-early fast-signoff-full signoff-fast
+.PHONY: fast-signoff-function fast-signoff-mutants fast-signoff-early fast-signoff-full fast-equiv-final signoff-fast
 
 include fast/checks.mk

@@ -347,3 +347,84 @@ With the net ``_00001_`` removed, both slices lost it and every corner
 reported ``2 loaded nets without parasitics``. In both cases the router then
 also refused to time the nets without parasitics, so each corner ended without
 its pass line and the check printed ``FAIL: flat abutment``.
+
+Fast grade
+----------
+
+The 1.1875 GHz grade is a second hard macro of the same function at 842 ps.
+Its layout lies in ``build/fast/layout``, its constraints in
+``fast/constraints`` and its locked limits in
+``signoff/mdp_slice_fast.limits.toml``, where the func port budgets are
+shares of the period (55% in and 45% out at the west and east, 50% in and
+45% out at the north). The checks and views of the standard grade take the
+grade's constraint folder as ``VIEWS_SDC_DIR`` and ``CHECK_SDC_DIR`` and its
+limits as ``VIEWS_LIMITS``. ``fast/checks.mk`` sets them with the grade's
+folders, so each ``eco-`` target of release 1.1 has a ``fast-`` twin that
+writes under ``build/fast`` (``fast-handoff``, ``fast-own-checks``,
+``fast-check-flat-abutment`` and so on), and ``make fast-project-checks``
+runs them all. The reset check and the model test run on the grade's copy of
+the RTL in ``build/fast/src``. As with the ECO, every call holds the layout's
+results with ``-o``, and ``FAST_LAYOUT_DIR`` and ``FAST_OUT_DIR`` may name a
+stand-in layout and a folder for its results.
+
+The grade must be a drop-in for the release 1.0 macro. ``make
+check-fast-views`` runs ``scripts/check_drop_in.py``, which holds the
+grade's abstract to ``views/mdp_slice.lef`` line for line below the note,
+and its pin table to ``views/mdp_slice_pins.csv`` in the port order and in
+every column but the func budgets. Those must be the grade's own, computed
+from its limits, so a west input reads 0.463 ns where 1.0 has 0.518 ns. The
+script prints one line per item with its counts and fails on any difference
+and on a file that it cannot read.
+
+We ran every target on the 1.1 ECO layout as a stand-in first, and then on
+the grade's own layout (the trial layout of r23 at first; the figures below
+are those of the signed-off layout of r24):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - target
+     - 1.1 ECO layout at 842 ps
+     - fast layout
+   * - ``fast-check-clock``
+     - 149.4 to 211.2 ps, skew 61.8 ps
+     - 149.2 to 219.1 ps, skew 69.9 ps
+   * - ``fast-check-vt``
+     - SLVT 6.4%
+     - SLVT 6.5%
+   * - ``fast-check-ports``, ``fast-check-scan``
+     - pass
+     - pass
+   * - ``fast-check-flat-abutment``
+     - fails, SS setup -80.3 ps inside a slice
+     - SS setup 4.5 ps inside the pair (router's timer), FF hold 11.8 ps
+   * - ``fast-check-views``
+     - worst 1.1 ps
+     - worst 1.1 ps
+   * - ``fast-check-abutment``
+     - setup 265.7 ps, hold 107.6 ps
+     - setup 278.8 ps, hold 104.4 ps
+   * - ``fast-check-handoff``
+     - 62 items pass
+     - 62 items pass
+   * - ``check-fast-views``
+     - 15 items pass
+     - 15 items pass
+   * - ``fast-xcheck``, ``fast-model-test``
+     - pass, 238 model checks
+     - pass, 238 model checks
+
+The ECO layout was closed at 941 ps, so its miss at 842 ps is expected. The
+faults of the ECO list were planted again in the grade's files, with a
+damaged copy of the SPEF for the flat abutment (the parasitics of
+``e_inst_idx[1]`` removed) and three damages for the drop-in check: the
+abstract with ``e_fill_data[0]`` moved up by 0.256 um, the pin table with
+the same move, and the func budgets of ``w_cmd_valid`` copied from the 1.0
+table. Each of the eleven failed its check on the fast layout, and the ten
+besides the flat abutment also failed on the stand-in, for example:
+
+.. code-block:: text
+
+   FAIL mdp_slice_pins.csv offset_um: 1518 of 1519 committed ports equal (e_fill_data[0] '1.360' against '1.104')
+   FAIL mdp_slice_pins.csv func_max_ns: 1518 of 1519 ports hold the budget of mdp_slice_fast.limits.toml, period 0.842 ns (w_cmd_valid 0.518 against 0.4631)

@@ -14,8 +14,10 @@ Release 1.1 is a functional ECO on the 1.0 layout. It keeps the outline, the
 pins, the abutment and the clock tree, and adds configuration register 3
 (issue control). ``make eco-handoff`` writes its views into
 ``build/eco/handoff/``, and the committed ones are in ``eco/views/``. The
-section Release 1.1 below lists what the chip takes again. Figures in these
-notes are those of release 1.0 unless a table says otherwise.
+section Release 1.1 below lists what the chip takes again. The 1.1875 GHz
+grade, a second macro of the 1.1 function with the same abstract, has a
+section of its own. Figures in these notes are those of release 1.0 unless a
+table says otherwise.
 
 Abutment
 --------
@@ -448,6 +450,196 @@ takes again:
 The abstract LEF and the pin table of release 1.1 equal those of release 1.0
 line for line below their generated-by line (``make check-eco-views``), so
 the chip's floorplan, pin assignment and abutment stand as they are.
+
+1.1875 GHz grade
+----------------
+
+The fast grade is a second hard macro of the release 1.1 function for the
+chip's 1.1875 GHz part. It has the same module, ports, outline, pins and
+abstract as release 1.0, so the chip places it in the same 64 slots without
+touching its floorplan, pin assignment or abutment: its abstract equals
+release 1.0's line for line below the generated-by line, and its pin table
+equals release 1.0's in every column but the func budgets (``make
+check-fast-views``). Its register map and function are release 1.1's,
+register 3 included. The four slices of a unit must be of one grade, because
+an east output and the next slice's west input share one cycle of the
+grade's clock.
+
+.. list-table:: Clock and func budgets of the fast grade
+   :header-rows: 1
+
+   * - item
+     - fast grade
+     - standard grade
+   * - ``func`` period
+     - 842 ps (1.1875 GHz)
+     - 941 ps
+   * - west inputs (55% of the period)
+     - 463.1 ps
+     - 518 ps
+   * - east outputs (45%)
+     - 378.9 ps
+     - 423 ps
+   * - north inputs (50%), outputs (45%)
+     - 421.0 ps, 378.9 ps
+     - 470 ps, 423 ps
+   * - ``shift``
+     - 4.0 ns, the same shares
+     - the same
+
+Uncertainty, derates, the SRAM derate, drivers and loads are the standard
+grade's. The tables below are printed by ``python3 scripts/port_timing.py
+fast/views``, read as the tables for the standard grade above.
+
+.. list-table:: Inputs, setup / hold (fast grade, Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - ``n_rst_n``
+     - 8 / 72
+     - -7 / 63
+     - -15 / 59
+   * - ``n_scan_en``
+     - 119 / 100
+     - 94 / 67
+     - 84 / 52
+   * - ``n_op_valid``
+     - 151 / 97
+     - 102 / 72
+     - 81 / 58
+   * - ``n_op_data``
+     - 31 / 110
+     - 5 / 88
+     - -4 / 75
+   * - ``w_fill_valid``
+     - -4 / 86
+     - -16 / 71
+     - -19 / 61
+   * - ``w_fill_data``
+     - 49 / 118
+     - 18 / 85
+     - 6 / 71
+   * - ``w_cmd_valid``
+     - -10 / 80
+     - -17 / 68
+     - -24 / 63
+   * - ``w_cmd_data``
+     - 21 / 126
+     - 0 / 90
+     - -8 / 71
+   * - ``w_inst_idx``
+     - 0 / 77
+     - -15 / 69
+     - -19 / 61
+   * - ``w_scan_in``
+     - 7 / 79
+     - -8 / 69
+     - -15 / 62
+
+.. list-table:: Outputs, clock to output, fastest to slowest (fast grade, Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - ``n_ext_valid``
+     - 351 to 377
+     - 248 to 262
+     - 189 to 197
+   * - ``n_credit``
+     - 333 to 377
+     - 236 to 262
+     - 181 to 197
+   * - ``n_ext_data``
+     - 356 to 477
+     - 252 to 327
+     - 192 to 242
+   * - ``e_fill_valid``
+     - 398 to 433
+     - 282 to 298
+     - 213 to 222
+   * - ``e_fill_data``
+     - 351 to 503
+     - 251 to 350
+     - 193 to 260
+   * - ``e_cmd_valid``
+     - 422 to 446
+     - 304 to 321
+     - 235 to 248
+   * - ``e_cmd_data``
+     - 368 to 474
+     - 261 to 334
+     - 198 to 256
+   * - ``e_inst_idx``
+     - 386 to 413
+     - 281 to 296
+     - 218 to 232
+   * - ``e_scan_out``
+     - 349 to 454
+     - 251 to 316
+     - 194 to 239
+
+.. list-table:: Clock pin (fast grade, Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` pin load (fF)
+     - 4.14
+     - 4.24
+     - 4.38
+   * - insertion delay, earliest to latest sink (ps)
+     - 153 to 222
+     - 113 to 164
+     - 89 to 131
+
+Two abutted fast slices at 842 ps keep setup +278.8 ps at SS and hold
++104.4 ps at FF across the boundary (models, ``make fast-check-abutment``).
+The clock tree of the routed fast layout reaches its sinks at 149.2 to
+219.1 ps at SS with the derates, SRAM clock pins included, a skew of 69.9 ps
+(``make fast-check-clock``).
+
+What the chip takes again for the fast grade:
+
+* the Liberty models in ``fast/views/`` (SS, TT, FF);
+* the mode SDCs, the netlist, the SPEF and the GDS from ``make
+  fast-handoff`` (``build/fast/handoff/``);
+* the pin table in ``fast/views/``, whose func budgets are the fast grade's;
+* the scan chain table below, since the chains are stitched anew.
+
+.. list-table:: Chain lengths, fast grade (chain report of the fast layout)
+   :header-rows: 1
+
+   * - chains
+     - flops a slice
+     - flops a unit
+     - bit at ``e_scan_out`` of one slice
+   * - 0 to 3
+     - 428
+     - 1,712
+     - true
+   * - 4 to 15
+     - 427
+     - 1,708
+     - inverted
+
+The chains hold the same 6,836 flops as in release 1.1, in another order,
+so the unit's patterns must be generated again from the fast netlist.
+
+At TT on the bench workload at 842 ps the fast slice draws 96.9 mW (SRAMs
+64.3 mW, with 1.5 mW counted for each at the standard grade's rate), 9.4 mW
+or 10.7% above the standard grade's 87.5 mW at 941 ps, close to the clock
+ratio of 1.118 on the dynamic part. Leakage at TT is 1.08 mW. At 0.70 V this
+is 138 mA into VDD and out of VSS. The slice's own static drop is 9.2 mV on
+VDD (1.31%) and 9.0 mV on VSS (1.29%), 44% and 43% of its 3% budget. Power,
+current and drop come from sign-off run r24; the SRAM figures rest on the
+typical-only view and are estimates.
 
 Hand-off views
 --------------

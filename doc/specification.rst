@@ -418,3 +418,69 @@ gives its cell and net counts. The flop joins scan chain 9, one of the
 chains that were a flop shorter than the longest, so the sixteen chains still
 differ by one flop at most (427 and 428).
 
+
+Speed grade of 1.1875 GHz
+-------------------------
+
+The chip's faster part runs the matrix unit at 1.1875 GHz (842 ps), 19 steps
+of the 62.5 MHz reference where the standard grade runs 17. The fast grade is
+a second hard macro of the release 1.1 function: the same module, ports,
+outline, pins and abstract, and the same throughput per cycle, so that the
+chip can place either grade in the same 64 slots. Its timing views, mode
+constraints, func budgets in the pin table, scan chain order and everything
+inside the outline are its own. The standard grade (releases 1.0 and 1.1)
+keeps its sources and rebuilds byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard grade
+     - fast grade
+   * - period (``func``)
+     - 941 ps
+     - 842 ps
+   * - west inputs
+     - 518 ps
+     - 55% of the period, 463.1 ps
+   * - east outputs
+     - 423 ps
+     - 45%, 378.9 ps
+   * - north inputs, outputs
+     - 470 ps, 423 ps
+     - 50% and 45%, 421.0 ps and 378.9 ps
+
+Everything else in the timing budgets above holds for both grades: the
+``shift`` mode at 4.0 ns, uncertainty, derates, clock insertion and skew, and
+the SLVT share. An east output and the next slice's west input share one
+flop-to-flop cycle, and the controller's north budgets are its share of its
+own cycle, so the fast grade keeps the shares of the period rather than the
+absolute budgets. Its constraints compute them from the period.
+
+At 941 ps the worst setup paths run through the E3 multiply (a column
+half's operand register into ``product_high``) and the E4 dot sum, with the
+accumulator loop close behind. At 842 ps every path loses 99 ps, so those
+groups would need 85 to 88 ps and the loop 77 ps to keep the aimed +20 ps.
+The levers, cheapest first, are synthesis at the fast period with the
+threshold mix free up to the SLVT limit, copies of the operand register,
+part of the first compression moved into E4, and useful skew on the capture
+registers within the 18.2 ps that the skew limit leaves. The loop is one
+register, so retiming and skew cannot help it, and its floor is clock to
+output, the 2:1 choice, the add and setup. A change to the forwarding
+distances would change the pipeline and is not among the levers.
+
+The outline is frozen, and release 1.0 places at 55.3% of the core against
+the floorplan check's ceiling of 57%, which leaves about 210 um2 of cells at
+placement. The first lever costs no area and reached both aims, so the fast
+grade implements the release 1.1 RTL unchanged; the other levers were not
+needed.
+
+The SRAM inputs need 50 ps of hold, and every SRAM signal pin faces an
+accumulator channel. Hold buffers of SRAM inputs stand beside the pins and
+those of the channel's own registers beside them, while any other hold buffer
+is moved out of the channels after each hold repair. The SRAM clocks stay at
+the middle of the register arrivals, and the SRAMs keep the standard grade's
+places; an SRAM may move in x, and in y only by multiples of 2.16 um (eight
+rows), so that its pins stay on the M4 tracks.
+
+The four slices of a unit are of one grade.

@@ -240,3 +240,23 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      -
      - ``r22_flat_abutment_and_drc_draws.rst``
 
+   * - r23
+     - 8a77ca1
+     - fast grade trial: the 1.1 RTL synthesized at 842 ps and laid out in the standard floorplan; ranked path groups of the 1.1 layout at 842 ps; sign-off timing of the routed trial (``--only``) meets the aims
+     - +28.5 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - 2 (placement), 4 (routing)
+     -
+     - 5,409 (placement)
+     - ``r23_fast_grade_trial.rst``
+   * - r24
+     - f630906
+     - fast grade with hold buffers kept out of the SRAM channels: sign-off with ``--record``, SIGNOFF PASS with 31 checks (frozen drop-in table, 12 of 12 faults, views held); every own check passes; the routed netlist proved equal to the 1.1 RTL
+     - +32.9 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 3
+     - 0
+     - 5,720
+     - ``r24_fast_grade_signoff.rst``

@@ -27,3 +27,17 @@ mdp_slice-eco,setup_slack_ns,0.031549
 mdp_slice-eco,synth_cells,30302
 mdp_slice-eco,timed_endpoints,29830
 mdp_slice-eco,wire_length_um,280517
+mdp_slice_fast,bench_cycles,4353
+mdp_slice_fast,bench_groups_per_kcycle,1000
+mdp_slice_fast,cell_area_um2,5719.68
+mdp_slice_fast,core_area_um2,13178.9
+mdp_slice_fast,die_area_um2,13478.7
+mdp_slice_fast,excepted_endpoints,0
+mdp_slice_fast,exceptions,2
+mdp_slice_fast,hold_slack_ns,0.011621
+mdp_slice_fast,period_ns,0.842
+mdp_slice_fast,power_mw,96.8816
+mdp_slice_fast,setup_slack_ns,0.032895
+mdp_slice_fast,synth_cells,31245
+mdp_slice_fast,timed_endpoints,29830
+mdp_slice_fast,wire_length_um,278919
