@@ -1,6 +1,85 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.1875 GHz speed grade, a second hard macro of the
+release 1.1 function for the chip's faster part (842 ps, 19 steps of the
+62.5 MHz reference). It has release 1.0's module, ports, outline, pins and
+abstract and the same throughput per cycle, so either grade fits the same
+64 slots. The standard grade (releases 1.0 and 1.1) is unchanged, and its
+1.0 and 1.1 layouts rebuild byte for byte from this release's sources.
+
+The fast grade implements the 1.1 RTL without a patch. Its trial (run r23)
+synthesized the RTL at 842 ps with the threshold mix free and placed it in
+the standard floorplan; that met the aimed margins, so none of the other
+planned levers (operand register copies, moving compression into E4, useful
+skew, a prefix add in the accumulator loop) was needed. One flow setting is
+the grade's own: hold buffers in the SRAM channels serve SRAM inputs or the
+channel's own cells only, and any other is moved out after each hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fast grade, run r24
+     - standard grade, release 1.1
+   * - setup at SS, ``func``
+     - +32.9 ps at 842 ps
+     - +31.5 ps at 941 ps
+   * - hold at FF
+     - +11.6 ps
+     - +11.9 ps
+   * - port budgets, west in, east out, north in and out
+     - 463.1, 378.9, 421.0 and 378.9 ps
+     - 518, 423, 470 and 423 ps
+   * - clock insertion and skew at SS
+     - 149.2 to 219.1 ps, 69.9 ps
+     - 149.4 to 211.2 ps, 61.8 ps
+   * - SLVT share
+     - 6.5%
+     - 6.4%
+   * - cells after synthesis
+     - 31,245
+     - 30,302
+   * - utilization at placement, final
+     - 55.9%, 58.3%
+     - 55.3%, 57.6%
+   * - power at TT, bench workload
+     - 96.9 mW
+     - 87.5 mW
+   * - static IR drop, VDD and VSS
+     - 1.31%, 1.29%
+     - 1.25%, 1.23%
+
+What integration takes for the fast grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The Liberty models and the pin table in ``fast/views/``, whose func
+  budgets are the fast grade's; the abstract LEF equals release 1.0's below
+  its generated-by line, and the pin table's geometry, driver, load and
+  shift columns equal release 1.0's.
+* The mode SDCs, the netlist, the SPEF and the GDS from ``make
+  fast-handoff``.
+* The fast grade's scan chain table (integration notes): chains 0 to 3 hold
+  428 flops a slice and deliver their bit true, chains 4 to 15 hold 427 and
+  deliver it inverted. The patterns must be generated from the fast netlist.
+* The four slices of a unit must be of one grade. The register map is
+  release 1.1's.
+
+Known limits
+^^^^^^^^^^^^
+
+* The SRAM views are typical only, so every SRAM figure is an estimate.
+* The router's timer reads setup inside a flat pair of fast slices 21 ps
+  below the slice alone; OpenSTA gives the pair the slice's delays on the
+  worst path, and the check passes.
+* The sign-off command's RTL check leaves 1,331 compare points of the fast
+  netlist to random runs; the flow's equivalence check proves the routed
+  netlist equal to the RTL.
+* No EM, dynamic IR, SI or ATPG, as for the standard grade.
+
 Release 1.1
 -----------
 

@@ -8,9 +8,48 @@ products per 32-bit lane into INT32 accumulator rows held in eight 64x64
 two-port SRAMs, and returns rows and queue credits to the north. It issues one
 four-vector group (64 multiplies, 16 accumulations) per cycle at 1.0625 GHz
 (941 ps) on ASAP7. The command stream and the L2 fill-return bus pass through
-with one register stage.
+with one register stage. A second hard macro of the same function, the
+1.1875 GHz grade (842 ps), has the same outline, pins and abstract, so the
+chip can place either grade in the same slots.
 
 ![routed slice](doc/images/mdp_slice_routed.png)
+
+## Release 1.2
+
+Release 1.2 adds the 1.1875 GHz speed grade, `mdp_slice_fast`, for the
+chip's faster part. It implements the release 1.1 function and RTL,
+synthesized and laid out anew at 842 ps in release 1.0's outline, with
+release 1.0's pins and abstract. The standard grade (releases 1.0 and 1.1)
+is unchanged and rebuilds byte for byte.
+
+- The grade's design description, constraints, layout settings and views
+  are in `fast/`, and its sign-off configuration is
+  `signoff/mdp_slice_fast.toml` with the locked fast limits. Its port
+  budgets are the standard grade's shares of the period (west in 55%, east
+  out 45%, north in 50% and out 45%), computed from the period.
+- The trial (run r23) ranked the 1.1 layout's path groups by the gain each
+  needs at 842 ps (85 to 88 ps for the E3 multiply and the E4 dot sum, 77 ps
+  for the accumulator loop) and then synthesized the 1.1 RTL at 842 ps with
+  the threshold mix free. That first lever met both aims for 74 um2 at
+  placement, so no RTL patch and no other lever was needed.
+- Hold buffers in the SRAM channels serve SRAM inputs or the channel's own
+  accumulator cells only; the flow moves any other out after each hold
+  repair (set for the fast grade).
+- The configuration's frozen table holds ports, pins, pin order and outline
+  to the rebuilt 1.1 layout, and `make check-fast-views` holds the abstract
+  to release 1.0's line for line and the pin table column by column, with
+  the fast grade's func budgets.
+- Picture of the fast layout: [doc/images/mdp_slice_fast.png](doc/images/mdp_slice_fast.png).
+
+`make signoff` rebuilds and signs off both grades: the standard grade as
+released (the 1.0 start hash, the 1.1 ECO at the release bars, its own
+checks), then the fast grade in full (`make signoff-fast`: the layout, the
+sign-off command at the release bars, the routed netlist proved equal to the
+RTL, and every own check on the fast layout). Run r24 (the sign-off command
+with `--record` on the fast layout of f630906) gave SIGNOFF PASS for
+`mdp_slice_fast` with 31 checks, and every own check passed. Run r25 is
+`make signoff` from a clean checkout of the release commit, beside the
+locked limits; its record follows the release commit.
 
 ## Release 1.1
 
@@ -60,12 +99,41 @@ which the older commits lack, so their own lock check no longer passes.
 
 ## Targets and results
 
-Release 1.1 figures come from run r19 (the sign-off command with `--record`
-on the ECO layout of 97298cf, and the ECO's own checks), and run r20 gave
-the same figures from a clean checkout of the release commit bbf34ed, on a
-byte-identical ECO layout. Release 1.0
-figures come from r16 and r17. Runs are listed in
-[runs/README.rst](runs/README.rst).
+Fast grade figures come from run r24 (the sign-off command with `--record`
+on the fast layout of f630906, DEF sha256 4799a142..., and every own check
+on it). Release 1.1 figures come from run r19 (the sign-off command with
+`--record` on the ECO layout of 97298cf, and the ECO's own checks), and run
+r20 gave the same figures from a clean checkout of the release commit
+bbf34ed, on a byte-identical ECO layout. Release 1.0 figures come from r16
+and r17. Runs are listed in [runs/README.rst](runs/README.rst).
+
+The fast grade's locked limits are the standard grade's but for the period
+(842 ps) and the func port budgets, which are shares of the period.
+
+| target | fast grade (842 ps) | run |
+|---|---|---|
+| setup, `func` at 842 ps, SS, 5% OCV, 28 ps uncertainty (limit >= 0, aim +20 ps) | +32.9 ps | r24 |
+| hold, `func`, FF, 10 ps uncertainty (limit >= 0, aim +10 ps) | +11.6 ps | r24 |
+| setup and hold, `shift` at 4.0 ns, SS and FF | +1,532 ps, +11.6 ps | r24 |
+| hold into the SRAM inputs, FF | +15.9 ps | r24 |
+| port budgets: west in 463.1 ps, east out 378.9 ps, north in 421.0 ps and out 378.9 ps | met (sdc and slack checks) | r24 |
+| throughput, four-vector groups per 1,000 cycles (limit >= 990) | 1000 | r24 (bench) |
+| frozen against the 1.1 layout: ports, pins, pin order, outline | 4 of 4 pass | r24 |
+| abstract and pin table against release 1.0 (func budgets the grade's own) | equal, 15 of 15 items | r24 (own check) |
+| die area, frozen outline (13,478 to 13,479 um2) | 13,478.7 um2 | r24 |
+| utilization at placement (floorplan check, 53% -1.5/+4 points) | 55.9% (1.0: 55.3%) | r23, r24 |
+| clock insertion delay and skew at SS, SRAM pins included (<= 350 ps, <= 80 ps) | 149.2 to 219.1 ps, 69.9 ps | r24 (own check) |
+| static IR drop per rail (<= 3%) | VDD 1.31%, VSS 1.29% | r24 |
+| SLVT share of cells (<= 32%) | 6.5% | r24 (own check) |
+| Liberty port arcs against the extracted macro, SS/TT/FF (<= 10 ps) | 1.1 ps worst | r24 (own check) |
+| two abutted slices, models, every corner | setup +278.8 ps, hold +104.4 ps | r24 (own check) |
+| two abutted slices, flat from the netlist and SPEF, router's timer | setup +4.5 ps at SS, hold +11.8 ps at FF | r24 (own check) |
+| DRC, LVS, routing | 0 violations | r24 |
+| size | 31,245 cells after synthesis (limit 60,000) | r24 |
+| power at TT, bench workload | 96.9 mW (SRAMs 64.3 mW), standard grade 87.5 mW | r24 |
+| coverage, mutants | 100%; 29 of 30 and 19 of 20 | r24 |
+
+The standard grade:
 
 | target | limit | 1.1 (ECO) | 1.0 | run |
 |---|---|---|---|---|
@@ -104,6 +172,10 @@ and `rtl/` is held by the lock. Release 1.1's one RTL change is the patch
 Closed:
 
 - Release 1.0 (commit 3cc5957, run r17) and release 1.1 (commit bbf34ed, the ECO, runs r19 and r20).
+- The 1.1875 GHz grade: SIGNOFF PASS of `mdp_slice_fast` with every own
+  check passing (r24), its views committed in `fast/views/`, its
+  integration section, and the speed grade's review findings S1 to S8, each
+  with its covering test or run.
 - Full-size RTL, reference model and testbench: eleven bench runs pass on the
   1.1 copy (ten on 1.0), with 100% line and branch coverage; 29 of 30
   mutants and 19 of 20 control mutants are caught on both.
@@ -124,6 +196,21 @@ Closed:
   ([doc/integration.rst](doc/integration.rst)).
 
 Open, and weaknesses that the checks pass with little margin:
+
+- The fast grade's flat timing of two abutted slices reads setup inside the
+  pair +4.5 ps at SS on the router's timer, 21 ps below the slice alone.
+  On the worst path the router's timer gives the adder cells larger delays
+  inside the pair at equal slew and load, and OpenSTA on the same pair gives
+  +44.4 ps (tools/README.rst, Known differences), so the gap is the timer's;
+  the check passes, and sign-off times the slice with OpenROAD.
+- The fast grade's hold margin at FF is +11.6 ps against the aim of +10 ps,
+  on a scan link inside an accumulator register.
+- In the fast grade the sign-off command's RTL check leaves 1,331 of 22,147
+  compare points (E3 product registers among them) to random runs; the
+  equivalence check of the flow proves the routed netlist equal to the RTL.
+- Hold buffers of the accumulators, which stand in the SRAM channels, stay
+  beside them in the fast grade (789 buffers); only those of other cells are
+  moved out, a reading of the plan's rule that keeps those nets short.
 
 - The SRAM's timing and power views are typical only; every figure through
   the SRAMs is an estimate with a 10% derate.
@@ -164,15 +251,21 @@ The test command, which CI runs through `.ci/run`:
 It checks the bench, coverage and mutants on the 1.0 RTL and on the patched
 1.1 copy, runs synthesis and placement of 1.0, proves the placed netlist
 equal to the RTL, runs the early sign-off on the placed design, and holds
-the placement to the floorplan and scan targets. It took 671 s on four cores
-from a clean clone of 4906015 with the machine otherwise idle, and 690 s on
-the release commit bbf34ed beside a full sign-off run.
+the placement to the floorplan and scan targets. Beside it, the fast grade's
+lock, design and bench, its synthesis and placement, the equivalence of its
+placed netlist, its early sign-off and its floorplan check run in a second
+line (coverage and mutants of the fast grade run only where a patch of its
+own makes its RTL differ from 1.1's). It took 993 s from a clean clone of
+950e2a2, beside a full sign-off run of the fast grade.
 
 | target | what it does |
 |---|---|
 | `make gds` | release 1.0: synthesis, floorplan, placement, clock tree, routing, ECO, GDS (about 3 minutes) |
 | `make eco-layout` | release 1.1: the patched copy, the ECO stage on the 1.0 database, the final stage and GDS (about 1 minute after `make gds`) |
-| `make signoff` | the sign-off of release 1.1 from a clean checkout: the 1.0 layout held to its hash, the ECO, the sign-off command on the ECO configuration at the release bars, every own check on the ECO layout, the 1.0 views held to their rebuild |
+| `make signoff` | the sign-off of both grades from a clean checkout: the 1.0 layout held to its hash, the ECO, the sign-off command on the ECO configuration at the release bars, every own check on the ECO layout, the 1.0 views held to their rebuild; then `make signoff-fast` |
+| `make fast-gds` | the fast grade: synthesis at 842 ps, floorplan, placement, clock tree, routing, repair round, GDS (about 6 minutes) |
+| `make signoff-fast` | the fast grade alone: its layout, the sign-off command at the release bars, the routed netlist against the RTL, every own check on its layout (`make fast-project-checks`) |
+| `make fast-handoff`, `make update-fast-views`, `make check-fast-views` | the fast grade's hand-off views (`build/fast/handoff/`), their copy into `fast/views/`, and the drop-in check against release 1.0's abstract and pin table |
 | `make signoff-1.0` | the sign-off of release 1.0 alone, as run r17 ran it |
 | `make handoff`, `make eco-handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and pin table of 1.0 (`build/handoff/`) or 1.1 (`build/eco/handoff/`) |
 | `make update-views`, `make update-eco-views` | copy the abstract, the models and the pin table into `views/` or `eco/views/` |
@@ -198,9 +291,10 @@ sign-off checks. `build/` holds every result and is never committed.
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, views, the 1.1 ECO stage and its picture |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits |
+| `signoff/` | sign-off configurations of 1.0, of the 1.1 ECO and of the fast grade, locked limits of both grades |
 | `views/` | the committed 1.0 hand-off views: abstract LEF, Liberty at SS, TT and FF, pin table (generated by `make update-views`) |
 | `eco/` | release 1.1: the RTL, model and bench patches, the design description of the patched copy, the start's hash and the committed 1.1 views (generated by `make update-eco-views`) |
+| `fast/` | the 1.1875 GHz grade: design description, constraints, layout settings, check rules and the committed views (generated by `make update-fast-views`) |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
