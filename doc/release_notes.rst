@@ -19,6 +19,12 @@ skew, a prefix add in the accumulator loop) was needed. One flow setting is
 the grade's own: hold buffers in the SRAM channels serve SRAM inputs or the
 channel's own cells only, and any other is moved out after each hold repair.
 
+Release 1.2 is commit 7ce06be. ``make signoff`` from a clean checkout of it
+(run r25, 106 minutes) gave SIGNOFF PASS at the release bars for both the
+1.1 ECO configuration and ``mdp_slice_fast``, proved the routed fast netlist
+equal to the RTL, and passed every own check of both grades. The 1.0 start
+hash held, and the fast layout was byte for byte that of r24.
+
 .. list-table::
    :header-rows: 1
 

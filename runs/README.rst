@@ -260,3 +260,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,720
      - ``r24_fast_grade_signoff.rst``
+   * - r25
+     - 7ce06be
+     - release 1.2: ``make signoff`` from a clean checkout; the 1.0 start hash, SIGNOFF PASS of the 1.1 ECO (32 checks) and of the fast grade (32 checks, record held, faults 12 of 12), both at the release bars; the fast DEF equals r24's; every own check of both grades passes; fast DRC draws 2 to 8 clean, 124 of 153 windows
+     - +32.9 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 3
+     - 0
+     - 5,720
+     - ``r25_release_1_2.rst``

@@ -47,9 +47,16 @@ checks), then the fast grade in full (`make signoff-fast`: the layout, the
 sign-off command at the release bars, the routed netlist proved equal to the
 RTL, and every own check on the fast layout). Run r24 (the sign-off command
 with `--record` on the fast layout of f630906) gave SIGNOFF PASS for
-`mdp_slice_fast` with 31 checks, and every own check passed. Run r25 is
-`make signoff` from a clean checkout of the release commit, beside the
-locked limits; its record follows the release commit.
+`mdp_slice_fast` with 31 checks, and every own check passed.
+
+Release 1.2 is commit 7ce06be, and both grades are signed off: `make
+signoff` from a clean checkout of it (run r25), beside the locked limits,
+held the rebuilt 1.0 layout to its hash, gave SIGNOFF PASS for the 1.1 ECO
+configuration (32 checks) and for `mdp_slice_fast` (32 checks, its record
+held against r24), both with `--release`, rebuilt the fast layout byte for
+byte as in r24, proved the routed fast netlist equal to the RTL, and passed
+every own check of both grades, with exit 0 in 106 minutes. The commits
+after it add the run record and change documents only.
 
 ## Release 1.1
 
@@ -101,7 +108,8 @@ which the older commits lack, so their own lock check no longer passes.
 
 Fast grade figures come from run r24 (the sign-off command with `--record`
 on the fast layout of f630906, DEF sha256 4799a142..., and every own check
-on it). Release 1.1 figures come from run r19 (the sign-off command with
+on it), and run r25 gave the same figures from a clean checkout of the
+release commit 7ce06be, on a byte-identical layout. Release 1.1 figures come from run r19 (the sign-off command with
 `--record` on the ECO layout of 97298cf, and the ECO's own checks), and run
 r20 gave the same figures from a clean checkout of the release commit
 bbf34ed, on a byte-identical ECO layout. Release 1.0 figures come from r16
@@ -112,8 +120,8 @@ The fast grade's locked limits are the standard grade's but for the period
 
 | target | fast grade (842 ps) | run |
 |---|---|---|
-| setup, `func` at 842 ps, SS, 5% OCV, 28 ps uncertainty (limit >= 0, aim +20 ps) | +32.9 ps | r24 |
-| hold, `func`, FF, 10 ps uncertainty (limit >= 0, aim +10 ps) | +11.6 ps | r24 |
+| setup, `func` at 842 ps, SS, 5% OCV, 28 ps uncertainty (limit >= 0, aim +20 ps) | +32.9 ps | r24, r25 |
+| hold, `func`, FF, 10 ps uncertainty (limit >= 0, aim +10 ps) | +11.6 ps | r24, r25 |
 | setup and hold, `shift` at 4.0 ns, SS and FF | +1,532 ps, +11.6 ps | r24 |
 | hold into the SRAM inputs, FF | +15.9 ps | r24 |
 | port budgets: west in 463.1 ps, east out 378.9 ps, north in 421.0 ps and out 378.9 ps | met (sdc and slack checks) | r24 |
@@ -128,7 +136,7 @@ The fast grade's locked limits are the standard grade's but for the period
 | Liberty port arcs against the extracted macro, SS/TT/FF (<= 10 ps) | 1.1 ps worst | r24 (own check) |
 | two abutted slices, models, every corner | setup +278.8 ps, hold +104.4 ps | r24 (own check) |
 | two abutted slices, flat from the netlist and SPEF, router's timer | setup +4.5 ps at SS, hold +11.8 ps at FF | r24 (own check) |
-| DRC, LVS, routing | 0 violations | r24 |
+| DRC, LVS, routing | 0 violations; eight DRC draws of 36 windows each, 124 of 153 windows together | r24, r25 |
 | size | 31,245 cells after synthesis (limit 60,000) | r24 |
 | power at TT, bench workload | 96.9 mW (SRAMs 64.3 mW), standard grade 87.5 mW | r24 |
 | coverage, mutants | 100%; 29 of 30 and 19 of 20 | r24 |
@@ -172,8 +180,9 @@ and `rtl/` is held by the lock. Release 1.1's one RTL change is the patch
 Closed:
 
 - Release 1.0 (commit 3cc5957, run r17) and release 1.1 (commit bbf34ed, the ECO, runs r19 and r20).
-- The 1.1875 GHz grade: SIGNOFF PASS of `mdp_slice_fast` with every own
-  check passing (r24), its views committed in `fast/views/`, its
+- Release 1.2 (commit 7ce06be, run r25) with the 1.1875 GHz grade: SIGNOFF
+  PASS of `mdp_slice_fast` at the release bars with every own check passing
+  (r24, r25), its views committed in `fast/views/`, its
   integration section, and the speed grade's review findings S1 to S8, each
   with its covering test or run.
 - Full-size RTL, reference model and testbench: eleven bench runs pass on the
