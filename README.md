@@ -227,8 +227,9 @@ Open, and weaknesses that the checks pass with little margin:
   them. On the ECO layout eight draws were clean and covered 120 windows
   together, the window of all seven new cells included (r22, read from the
   windows' clips by `scripts/drc_windows.py`); 33 windows were in no draw.
-  The 1.0 draws' coverage was not measured. LVS traces metal to pins, since
-  the kit has no LVS deck.
+  The 1.0 draws' coverage was not measured. On the fast layout nine draws
+  were clean and covered 124 windows (r25); 29 were in no draw. LVS traces
+  metal to pins, since the kit has no LVS deck.
 - The frozen check leaves fill and decap out and fails an exception that
   matches no change, so the ECO's configuration lists no fill prefix,
   although the change's plan asked for one; fill was taken out and put back
