@@ -70,7 +70,10 @@ database, not a new layout:
   their 1.0 text, so `make gds` still rebuilds the 1.0 layout byte for byte
   (`make eco-start` holds its DEF to the hash of a rebuild at 3cc5957). The
   RTL, model and bench changes are patches in `eco/`, which `make eco-src`
-  applies to a copy in `build/eco/src`.
+  applies to a copy in `build/eco/src`. Since release 1.2 the shared flow
+  scripts and make rules also take the fast grade's settings, with defaults
+  under which the 1.0 and 1.1 layouts still rebuild byte for byte (r24,
+  r25).
 - The ECO stage (`flow/eco_change.tcl`, `make eco-layout`) adds seven cells
   (the issue-control flop and six gates), removes, moves and resizes none,
   and routes 18 nets again on M1 to M4. The flop joins scan chain 9 (now 428
