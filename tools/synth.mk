@@ -32,13 +32,15 @@ $(SYNTH_STAMP): synth-inputs-hash
 	@sha256sum $(SYNTH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# --no-guess stops at a constraint that cannot be read, which would otherwise
+# be only a warning.
 $(SYNTH_NETLIST): $(SYNTH_STAMP) | $(SYNTH_LIBRARIES)
 	@test -n "$(SYNTH_LIBRARIES)" || { echo "no slow libraries in $(SYNTH_KIT_LIBRARY_DIR)"; exit 1; }
 	@mkdir -p $(@D)
 	rm -f $@
 	@start=$$(date +%s); \
 	SYNTH_RTL_DIR=$(SYNTH_RTL_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) \
-	  SYNTH_GRADE_SCRIPT=$(SYNTH_GRADE_SCRIPT) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  SYNTH_GRADE_SCRIPT=$(SYNTH_GRADE_SCRIPT) gatesyn --no-guess tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	cat $(SYNTH_DIR)/reports/summary.txt; \
 	echo "synthesis took $$(( $$(date +%s) - start )) s"
 
