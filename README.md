@@ -56,7 +56,8 @@ configuration (32 checks) and for `mdp_slice_fast` (32 checks, its record
 held against r24), both with `--release`, rebuilt the fast layout byte for
 byte as in r24, proved the routed fast netlist equal to the RTL, and passed
 every own check of both grades, with exit 0 in 106 minutes. The commits
-after it add the run record and change documents only.
+after it add the run record, change documents, and make synthesis stop at a
+constraint file that it cannot read, with the three netlists unchanged.
 
 ## Release 1.1
 
