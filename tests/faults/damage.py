@@ -9,13 +9,21 @@ def slvt(text):
     return re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", text)
 
 
+# The start of a net's parasitics in a SPEF file and the start of its *END
+def spef_net(text, name):
+    found = re.search(rf"^\*(\d+) {re.escape(name)}$", text, re.M)
+    if not found:
+        sys.exit(f"damage.py: no net {name} in the name map")
+    start = text.find(f"*D_NET *{found.group(1)} ")
+    end = text.find("*END", start)
+    if start < 0 or end < 0:
+        sys.exit(f"damage.py: no parasitics of {name}")
+    return start, end
+
+
 # One leaf clock net gets 200 times its wire resistance
 def slow_leaf(text):
-    found = re.search(r"^\*(\d+) clknet_leaf_2_clk$", text, re.M)
-    if not found:
-        sys.exit("damage.py: no net clknet_leaf_2_clk in the name map")
-    start = text.index(f"*D_NET *{found.group(1)} ")
-    end = text.index("*END", start)
+    start, end = spef_net(text, "clknet_leaf_2_clk")
     section = text[start:end]
     head, resistors = section.split("*RES", 1)
     resistors = re.sub(r"^(\d+ \S+ \S+) ([0-9.eE+-]+)$",
@@ -127,13 +135,7 @@ def release_budget(text):
 
 # The parasitics of e_inst_idx[1], a net between abutted slices, are removed
 def drop_port_net(text):
-    found = re.search(r"^\*(\d+) e_inst_idx\[1\]$", text, re.M)
-    if not found:
-        sys.exit("damage.py: no net e_inst_idx[1] in the name map")
-    start = text.find(f"*D_NET *{found.group(1)} ")
-    end = text.find("*END", start)
-    if start < 0 or end < 0:
-        sys.exit("damage.py: no parasitics of e_inst_idx[1]")
+    start, end = spef_net(text, "e_inst_idx[1]")
     return text[:start] + text[end + len("*END"):].lstrip("\n")
 
 
