@@ -293,7 +293,7 @@ fast-signoff-mutants: fast-src
 fast-signoff-early: fast-place
 	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/layout/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/fast_early
 
-fast-signoff-full: fast-gds fast-synth fast-src
+fast-signoff-full: fast-gds fast-src
 	$(MAKE) --no-print-directory fast-handoff
 	signoff run $(FAST_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES)
 
