@@ -56,8 +56,10 @@ configuration (32 checks) and for `mdp_slice_fast` (32 checks, its record
 held against r24), both with `--release`, rebuilt the fast layout byte for
 byte as in r24, proved the routed fast netlist equal to the RTL, and passed
 every own check of both grades, with exit 0 in 106 minutes. The commits
-after it add the run record, change documents, and make synthesis stop at a
-constraint file that it cannot read, with the three netlists unchanged.
+after it add the run record, change documents, make synthesis stop at a
+constraint file that it cannot read (the three netlists unchanged), share
+one SPEF lookup between two planted faults (damaged files unchanged), and
+drop a second synthesis prerequisite of the fast sign-off target.
 
 ## Release 1.1
 
