@@ -271,8 +271,8 @@ the placement to the floorplan and scan targets. Beside it, the fast grade's
 lock, design and bench, its synthesis and placement, the equivalence of its
 placed netlist, its early sign-off and its floorplan check run in a second
 line (coverage and mutants of the fast grade run only where a patch of its
-own makes its RTL differ from 1.1's). It took 659 s from a clean clone of
-338cff4 with the machine otherwise idle, and 993 s on 950e2a2 beside a full
+own makes its RTL differ from 1.1's). It took 594 s from a clean clone of
+f70b8cc with the machine otherwise idle, and 993 s on 950e2a2 beside a full
 sign-off run of the fast grade.
 
 | target | what it does |
