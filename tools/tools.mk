@@ -5,3 +5,4 @@ include tools/views.mk
 include tools/sim.mk
 -include tools/checks.mk
 include tools/fast.mk
+include tools/grades.mk
