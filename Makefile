@@ -44,10 +44,11 @@ signoff-1.0:
 # release 1.1 runs on it, the sign-off command runs the ECO configuration in
 # full at the release bars, and the project's own checks run on the ECO
 # layout and its views. The 1.0 views are held to their own rebuild as well.
-# The fast grade is then built and signed off in full (signoff-fast below).
+# The fast grade and then the compact derivative are built and signed off in
+# full (signoff-fast and signoff-compact, in grades.mk).
 signoff:
 	@failed=""; \
-	for step in eco-start eco-signoff-full eco-project-checks eco-layers signoff-1.0-views signoff-fast; do \
+	for step in eco-start eco-signoff-full eco-project-checks eco-layers signoff-1.0-views signoff-fast signoff-compact; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -68,20 +69,25 @@ update-views: handoff
 # CONTINUOUS INTEGRATION
 # Function on the RTL, the flow through placement, equivalence of the placed
 # netlist, the constraints on the placed design, and the floorplan targets.
-# The two grades run side by side, each in order, once the patched copies
-# that both read are in place.
+# The three grades run side by side, each in order, once the patched copies
+# that they read are in place.
 CI_STANDARD := signoff-function signoff-mutants eco-signoff-function eco-signoff-mutants place equiv-place signoff-early \
   check-floorplan
 CI_FAST := fast-signoff-function fast-signoff-mutants fast-place fast-equiv-place fast-signoff-early fast-check-floorplan
+CI_COMPACT := compact-signoff-function compact-signoff-mutants compact-place compact-equiv-place compact-signoff-early \
+  compact-check-floorplan
 
-ci: fast-src
-	$(MAKE) --no-print-directory -j2 ci-standard ci-fast
+ci: fast-src compact-src
+	$(MAKE) --no-print-directory -j3 ci-standard ci-fast ci-compact
 
 ci-standard:
 	$(MAKE) --no-print-directory -j1 $(CI_STANDARD)
 
 ci-fast:
 	$(MAKE) --no-print-directory -j1 $(CI_FAST)
+
+ci-compact:
+	$(MAKE) --no-print-directory -j1 $(CI_COMPACT)
 
 equiv-place: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/3_place.v
@@ -145,7 +151,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
 	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
 
-.PHONY: all ci ci-standard ci-fast update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+.PHONY: all ci ci-standard ci-fast ci-compact update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with
@@ -229,88 +235,6 @@ eco-project-checks:
 .PHONY: eco-bench $(ECO_OWN_CHECKS) eco-check-flat-abutment $(ECO_VIEW_CHECKS) eco-own-checks eco-handoff check-eco-views update-eco-views eco-xcheck \
   eco-model-test eco-project-checks
 
-# SPEED GRADE OF 1.1875 GHZ
-# The fast grade implements the release 1.1 RTL, the copy in build/eco/src,
-# with any patch in fast/ applied on top in build/fast/src. Its synthesis,
-# layout, checks and views run the standard grade's rules with its own
-# folders, constraints (fast/constraints) and settings (fast/settings.tcl).
-FAST_DIR := build/fast
-FAST_SRC := $(FAST_DIR)/src
-FAST_PATCHES := $(sort $(wildcard fast/*.patch))
-FAST_SRC_STAMP := $(FAST_DIR)/src.sha256
-FAST_SDC_FILES = $(FLOW_SDC_FILES) $(filter-out fast/constraints/views.sdc fast/constraints/abutment.sdc,$(sort $(wildcard fast/constraints/*.sdc)))
-
-$(FAST_SRC_STAMP): eco-src-hash
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) $(FAST_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FAST_SRC)/applied: $(FAST_SRC_STAMP) $(ECO_SRC)/applied
-	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)
-	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(FAST_SRC)/
-	@for patch in $(FAST_PATCHES); do \
-	  patch -s -p1 -d $(FAST_SRC) --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; rm -rf $(FAST_SRC); exit 1; }; \
-	done
-	@echo "applied to build/fast/src: release 1.1 copy and $(or $(FAST_PATCHES),no patch of the grade)" | tee $@
-
-fast-src: $(FAST_SRC)/applied
-
-FAST_VARIABLES = $(FAST_SYNTH_VARIABLES) 'FLOW_SDC_FILES=$(FAST_SDC_FILES)' LAYOUT_DIR=$(FAST_DIR)/layout \
-  LAYOUT_SDC=fast/constraints/flow.sdc LAYOUT_SETTINGS=fast/settings.tcl
-
-# Each step of the standard grade, run for the fast grade as fast-STEP.
-FAST_STEPS := synth equiv floorplan place cts route eco final gds layout-picture check-floorplan equiv-place
-FAST_TARGETS := $(addprefix fast-,$(FAST_STEPS))
-
-$(FAST_TARGETS): fast-src
-	@+$(MAKE) --no-print-directory $(FAST_VARIABLES) $(@:fast-%=%)
-
-.PHONY: fast-src $(FAST_TARGETS)
-
-# The fast grade's routed picture.
-FAST_PICTURE := doc/images/mdp_slice_fast.png
-
-fast-picture: $(FAST_DIR)/layout/6_final.def flow/picture.tcl
-	@mkdir -p $(FAST_DIR)/layout/logs
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< PICTURE=$(FAST_PICTURE) \
-	  openroad -no_splash -threads 4 -exit flow/picture.tcl > $(FAST_DIR)/layout/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(FAST_DIR)/layout/logs/picture.log; exit 1; }
-
-.PHONY: fast-picture
-
-# SIGN-OFF OF THE FAST GRADE
-# Coverage and mutants run here only where a patch of the grade makes its RTL
-# differ from release 1.1's, whose configuration runs them otherwise.
-FAST_SIGNOFF_CONFIG := signoff/$(TOP)_fast.toml
-FAST_FUNCTION_CHECKS := lock,design,bench$(if $(FAST_PATCHES),$(,)coverage)
-
-fast-signoff-function: fast-src
-	signoff run $(FAST_SIGNOFF_CONFIG) --only $(FAST_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/fast_function
-
-fast-signoff-mutants: fast-src
-	$(if $(FAST_PATCHES),signoff run $(FAST_SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fast_mutants,@echo "no patch of the fast grade: its RTL is release 1.1's, whose mutants run in eco-signoff-mutants")
-
-fast-signoff-early: fast-place
-	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_DIR)/layout/3_place.def -j $(SIGNOFF_CORES) --out build/signoff/fast_early
-
-fast-signoff-full: fast-gds fast-src
-	$(MAKE) --no-print-directory fast-handoff
-	signoff run $(FAST_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES)
-
-# The routed netlist proved equal to the grade's RTL.
-fast-equiv-final: fast-src
-	$(MAKE) --no-print-directory fast-equiv NETLIST=$(FAST_DIR)/layout/6_final.v
-
-# The fast grade alone: layout, the sign-off command at the release bars, the
-# routed netlist against the RTL and every own check on its layout. Every
-# step runs even when an earlier one fails, and the target fails if any did.
-signoff-fast:
-	@failed=""; \
-	for step in fast-signoff-full fast-equiv-final fast-project-checks; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-.PHONY: fast-signoff-function fast-signoff-mutants fast-signoff-early fast-signoff-full fast-equiv-final signoff-fast
-
-include fast/checks.mk
+# DERIVED GRADES
+# The fast grade and the compact derivative, from one set of rules.
+include grades.mk

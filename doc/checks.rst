@@ -358,7 +358,7 @@ Its layout lies in ``build/fast/layout``, its constraints in
 shares of the period (55% in and 45% out at the west and east, 50% in and
 45% out at the north). The checks and views of the standard grade take the
 grade's constraint folder as ``VIEWS_SDC_DIR`` and ``CHECK_SDC_DIR`` and its
-limits as ``VIEWS_LIMITS``. ``fast/checks.mk`` sets them with the grade's
+limits as ``VIEWS_LIMITS``. ``grades.mk`` sets them with the grade's
 folders, so each ``eco-`` target of release 1.1 has a ``fast-`` twin that
 writes under ``build/fast`` (``fast-handoff``, ``fast-own-checks``,
 ``fast-check-flat-abutment`` and so on), and ``make fast-project-checks``
