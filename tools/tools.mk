@@ -4,5 +4,4 @@ include tools/layout.mk
 include tools/views.mk
 include tools/sim.mk
 -include tools/checks.mk
-include tools/fast.mk
 include tools/grades.mk
