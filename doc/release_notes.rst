@@ -8,22 +8,58 @@ Release 1.2 adds the 1.1875 GHz speed grade, a second hard macro of the
 release 1.1 function for the chip's faster part (842 ps, 19 steps of the
 62.5 MHz reference). It has release 1.0's module, ports, outline, pins and
 abstract and the same throughput per cycle, so either grade fits the same
-64 slots. The standard grade (releases 1.0 and 1.1) is unchanged, and its
-1.0 and 1.1 layouts rebuild byte for byte from this release's sources.
+64 slots. The standard grade (releases 1.0 and 1.1) is unchanged. The
+shared flow scripts and make rules now also take the fast grade's settings,
+with defaults under which the 1.0 and 1.1 layouts rebuild byte for byte
+(runs r24 and r25).
+
+The grade's design description, constraints, layout settings and views are
+in ``fast/``. Its sign-off configuration ``signoff/mdp_slice_fast.toml``
+reads the locked limits in ``signoff/mdp_slice_fast.limits.toml``, which are
+the standard grade's but for the period and the func port budgets. The
+budgets keep the standard grade's shares of the period (west in 55%, east
+out 45%, north in 50% and north out 45%) and are computed from it. The
+configuration's frozen table holds ports, pins, pin order and outline to the
+rebuilt 1.1 layout, and ``make check-fast-views`` holds the abstract to
+release 1.0's line for line and the pin table column by column, with the
+grade's own func budgets.
 
 The fast grade implements the 1.1 RTL without a patch. Its trial (run r23)
-synthesized the RTL at 842 ps with the threshold mix free and placed it in
-the standard floorplan; that met the aimed margins, so none of the other
-planned levers (operand register copies, moving compression into E4, useful
-skew, a prefix add in the accumulator loop) was needed. One flow setting is
-the grade's own: hold buffers in the SRAM channels serve SRAM inputs or the
-channel's own cells only, and any other is moved out after each hold repair.
+first ranked the 1.1 layout's path groups by the gain each needs at 842 ps:
+85 to 88 ps for the E3 multiply and the E4 dot sum, and 77 ps for the
+accumulator loop. It then synthesized the RTL at 842 ps with the threshold
+mix free and placed it in the standard floorplan. That met the aimed margins
+for 74 um2 more cell area at placement, so none of the other planned levers
+(operand register copies, moving compression into E4, useful skew, a prefix
+add in the accumulator loop) was needed. One flow setting is the grade's
+own: hold buffers in the SRAM channels serve SRAM inputs or the channel's
+own cells only, and any other is moved out after each hold repair. The 789
+hold buffers of the accumulators stay in the channels beside them.
+
+Run r24, the sign-off command with ``--record`` on the fast layout of
+f630906 (DEF sha256 4799a142...), gave SIGNOFF PASS for ``mdp_slice_fast``
+with 31 checks, and every own check passed. The routed layout is pictured
+in ``doc/images/mdp_slice_fast.png`` (``make fast-picture``).
 
 Release 1.2 is commit 7ce06be. ``make signoff`` from a clean checkout of it
-(run r25, 106 minutes) gave SIGNOFF PASS at the release bars for both the
-1.1 ECO configuration and ``mdp_slice_fast``, proved the routed fast netlist
-equal to the RTL, and passed every own check of both grades. The 1.0 start
-hash held, and the fast layout was byte for byte that of r24.
+(run r25, 106 minutes, exit 0) gave SIGNOFF PASS at the release bars for
+both the 1.1 ECO configuration and ``mdp_slice_fast`` (32 checks each, the
+fast record held against r24), proved the routed fast netlist equal to the
+RTL, and passed every own check of both grades. The 1.0 start hash held, and
+the fast layout was byte for byte that of r24.
+
+``make ci`` runs the fast grade in a second line beside the standard one:
+its lock, design and bench, synthesis and placement, the equivalence of the
+placed netlist, the early sign-off and the floorplan check. Coverage and
+mutants of the fast grade run only where a patch of its own makes its RTL
+differ from 1.1's. On 950e2a2 CI took 993 s beside a full sign-off run of
+the fast grade.
+
+From this release on, the lock also holds the fast grade's limits, which the
+older release commits lack, so their own lock check no longer passes. An
+older release commit still rebuilds its layout (``make gds``, and ``make
+eco-layout`` for the 1.1 ECO), and its sign-off is run again from the
+current commit, where the 1.0 and 1.1 configurations stay as released.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +120,24 @@ Known limits
 * The sign-off command's RTL check leaves 1,331 compare points of the fast
   netlist to random runs; the flow's equivalence check proves the routed
   netlist equal to the RTL.
+* DRC is sampled. Nine clean draws on the fast layout covered 124 of the
+  153 windows together (runs r24 and r25), and 29 windows were in no draw.
 * No EM, dynamic IR, SI or ATPG, as for the standard grade.
+
+After the release
+^^^^^^^^^^^^^^^^^
+
+The commits after 7ce06be add the record of r25 and change documents. Three
+of them change the flow and leave every result as it was:
+
+* Synthesis stops at a constraint file that it cannot read, where it used
+  to warn. The 1.0, 1.1 and fast netlists are byte-identical with the
+  change.
+* The two planted SPEF faults share one lookup of a net's parasitics. The
+  damaged files are byte-identical to before.
+* The fast sign-off target takes its netlist from the layout's own
+  synthesis step, so it has no second synthesis prerequisite, which could
+  race under ``make -j``.
 
 Release 1.1
 -----------
@@ -100,14 +153,33 @@ the locked goal of 990 four-vector groups per 1,000 cycles still gives
 bit decides whether a group is kept.
 
 The change is a functional ECO on the release 1.0 routed database. The 1.0
-sources stay in the repository and rebuild the 1.0 layout byte for byte; the
-RTL, model and bench changes are patches in ``eco/``. Release 1.1 is commit
-bbf34ed. ``make signoff`` from a clean checkout of it gave SIGNOFF PASS for
-the ECO configuration at the release bars, with every own check passing on
-the ECO layout (run r20, 46 minutes).
+RTL, model, bench, flow scripts and sign-off configuration keep their 1.0
+text, so ``make gds`` still rebuilds the 1.0 layout byte for byte, and
+``make eco-start`` holds its DEF to the hash of a rebuild at 3cc5957. The
+RTL, model and bench changes are patches in ``eco/``, which ``make eco-src``
+applies to a copy in ``build/eco/src``. The bench has eleven runs on that
+copy.
+
+Release 1.1 is commit bbf34ed. ``make signoff`` from a clean checkout of it
+gave SIGNOFF PASS for the ECO configuration at the release bars (32
+checks), with every own check passing on the ECO layout and the 1.0 views
+held to their rebuild (run r20, 46 minutes). A first attempt at aad4030
+stopped in the build, because the patched RTL's synthesis rule made make
+call itself. The rule was mended in ``tools/``. The ECO's development run
+r19 had passed every check but one goal that the configuration wrongly
+repeated, and that goal was mended before the release.
 
 ECO
 ^^^
+
+The ECO stage (``flow/eco_change.tcl``, ``make eco-layout``) adds the
+issue-control flop and six gates. The flop joins scan chain 9 and hangs on
+the nearest leaf of the ungated clock tree. The ECO has its own sign-off
+configuration (``signoff/mdp_slice_eco.toml``, same locked limits) with a
+frozen table on the 1.0 layout and goals on the ECO's counts, and its own
+views in ``eco/views/``. ``doc/images/mdp_slice_eco.png`` shows the layout
+with each new cell framed, and ``doc/images/mdp_slice_eco_close.png`` is a
+close-up (``make eco-picture``).
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +246,27 @@ Those of release 1.0 below hold for 1.1 too. In addition:
   the change's plan asked for one.
 * DRC is sampled. The release run's draw did not include the window of the
   change; eight draws on the ECO layout together covered 120 of the 153
-  windows, that window among them, all clean (run r22).
-* No flat timing of abutted 1.1 netlists; the abutment check used the 1.1
-  models.
+  windows, that window among them, all clean (run r22). The windows were
+  read from each draw's clips by ``scripts/drc_windows.py``, and 33 were in
+  no draw.
+* No flat timing of abutted 1.1 netlists at the release, where the
+  abutment check used the 1.1 models. The flat check came after the
+  release (below).
+
+After the release
+^^^^^^^^^^^^^^^^^
+
+Later commits leave the 1.1 layouts and committed views unchanged. They
+add the following:
+
+* Flat timing of two abutted ECO slices from their netlists and SPEF (run
+  r22). Every corner passes, with setup +18.7 ps at SS and hold +13.0 ps at
+  FF on the router's timer. Setup inside the pair reads 6.6 ps worse at SS
+  than the slice alone, on adder paths, and hold equals the slice alone.
+* A mended repair round in the ECO stage, which had never opened on this
+  change (r19).
+* A second mutant draw on the 1.1 bench (r21), which caught 30 of 30
+  mutants and 18 of 20 control mutants.
 
 Release 1.0
 -----------
@@ -235,9 +325,9 @@ a clean checkout).
    * - hold at FF
      - >= 0
      - +12.5 ps
-   * - setup at SS, ``shift`` at 4.0 ns
+   * - setup at SS and hold at FF, ``shift`` at 4.0 ns
      - >= 0
-     - +1,531 ps
+     - +1,531 ps, +12.5 ps
    * - throughput, groups per 1,000 cycles
      - >= 990
      - 1,000
@@ -262,6 +352,9 @@ a clean checkout).
    * - two abutted slices at every corner
      - >= 0
      - setup +364.7 ps, hold +107.6 ps
+   * - hand-off views as the chip reads them
+     -
+     - 59 items pass
    * - line and branch coverage, mutants caught
      - >= 90%, >= 85% and >= 70% (control)
      - 100%, 29 of 30 and 19 of 20
