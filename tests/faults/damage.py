@@ -122,6 +122,22 @@ def move_table_pin(text):
                   lambda row: f"{row.group(1)}{float(row.group(2)) + 0.256:.3f}", text, count=1, flags=re.M)
 
 
+# One west pin of the pin table moves up by a quarter of a micron
+def move_west_table_pin(text):
+    return re.sub(r"^(w_fill_data\[0\],input,west,\w+,)([0-9.]+)",
+                  lambda row: f"{row.group(1)}{float(row.group(2)) + 0.256:.3f}", text, count=1, flags=re.M)
+
+
+# The first operand bit of lane 2 takes the offset of the first one of lane 1,
+# which lies over column 1 whatever the die width.
+def north_pin_out_of_column(text):
+    found = re.search(r"^n_op_data\[160\],input,north,\w+,([0-9.]+),", text, re.M)
+    if not found:
+        sys.exit("damage.py: no north row of n_op_data[160]")
+    return re.sub(r"^(n_op_data\[320\],input,north,\w+,)[0-9.]+", lambda row: f"{row.group(1)}{found.group(1)}",
+                  text, count=1, flags=re.M)
+
+
 # The func budgets of w_cmd_valid as the committed release 1.0 table gives them
 def release_budget(text):
     committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "views", "mdp_slice_pins.csv")
@@ -143,7 +159,8 @@ def main():
     damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin,
                "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold,
                "move_lef_pin": move_lef_pin, "move_table_pin": move_table_pin, "release_budget": release_budget,
-               "drop_port_net": drop_port_net}
+               "drop_port_net": drop_port_net, "move_west_table_pin": move_west_table_pin,
+               "north_pin_out_of_column": north_pin_out_of_column}
     if len(sys.argv) != 3 or sys.argv[1] not in damages:
         sys.exit(f"usage: damage.py {'|'.join(damages)} FILE")
     kind, path = sys.argv[1:]
