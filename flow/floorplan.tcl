@@ -104,19 +104,54 @@ set sram_height [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}
 set placed_srams 0
 set pair_width [expr {2 * $sram_width + $sram_channel}]
 set core_middle [expr {$core_inset + $core_width / 2}]
+# Packed from the edges, the west half of the row goes east from the west
+# edge and the east half west from the east edge, each pair a channel wide and
+# two halos from the next, and the middle gap takes what is left. Every edge
+# is rounded away from its neighbour onto the site grid.
+set site_um [expr {$site_width / double($dbu)}]
+proc grid_up {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
+proc grid_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid}] }
+set packed_places {}
+if {$sram_row_from_edges} {
+  set west_cursor [expr {$core_inset + $sram_halo}]
+  set east_cursor [expr {$core_inset + $core_width - $sram_halo}]
+  for {set column 0} {$column < $column_count / 2} {incr column} {
+    set west_x [grid_up $west_cursor $site_um]
+    set east_x [grid_up [expr {$west_x + $sram_width + $sram_channel}] $site_um]
+    dict set packed_places $column [list $west_x $east_x]
+    set west_cursor [expr {$east_x + $sram_width + 2 * $sram_halo}]
+    set column_east [expr {$column_count - 1 - $column}]
+    set east_x [grid_down [expr {$east_cursor - $sram_width}] $site_um]
+    set west_x [grid_down [expr {$east_x - $sram_channel - $sram_width}] $site_um]
+    dict set packed_places $column_east [list $west_x $east_x]
+    set east_cursor [expr {$west_x - 2 * $sram_halo}]
+  }
+  set gap [expr {$east_cursor - $west_cursor + 4 * $sram_halo}]
+  set outline [open $reports/2_outline.txt a]
+  puts $outline [format "sram row packed from the edges: middle gap %.3f um between SRAM edges, planned at least %.3f um" \
+    $gap $sram_middle_gap]
+  close $outline
+  if {$gap < $sram_middle_gap - 1e-6} {
+    error [format "the SRAM row leaves a middle gap of %.3f um, under the planned %.3f um" $gap $sram_middle_gap]
+  }
+}
 set column 0
 foreach pair $sram_pairs {
   lassign $pair half west_bank east_bank
-  # The two pairs next to the middle leave the fill column between them.
-  if {$column == $column_count / 2 - 1} {
-    set middle [expr {$core_middle - $sram_middle_gap / 2 - $pair_width / 2}]
-  } elseif {$column == $column_count / 2} {
-    set middle [expr {$core_middle + $sram_middle_gap / 2 + $pair_width / 2}]
+  if {$sram_row_from_edges} {
+    lassign [dict get $packed_places $column] west_x east_x
   } else {
-    set middle [expr {$core_inset + ($column + 0.5) * $column_width}]
+    # The two pairs next to the middle leave the fill column between them.
+    if {$column == $column_count / 2 - 1} {
+      set middle [expr {$core_middle - $sram_middle_gap / 2 - $pair_width / 2}]
+    } elseif {$column == $column_count / 2} {
+      set middle [expr {$core_middle + $sram_middle_gap / 2 + $pair_width / 2}]
+    } else {
+      set middle [expr {$core_inset + ($column + 0.5) * $column_width}]
+    }
+    set west_x [snap [expr {$middle - $sram_channel / 2 - $sram_width}] $site_width]
+    set east_x [snap [expr {$middle + $sram_channel / 2}] $site_width]
   }
-  set west_x [snap [expr {$middle - $sram_channel / 2 - $sram_width}] $site_width]
-  set east_x [snap [expr {$middle + $sram_channel / 2}] $site_width]
   foreach inst $srams {
     if {![regexp $sram_name_regex [plain_name $inst] -> bank inst_half] || $inst_half ne $half} continue
     if {$bank == $west_bank} {

@@ -68,6 +68,9 @@ set sram_pairs {
 set sram_channel 17.28
 set sram_middle_gap 12.96
 set sram_halo 1.08
+# Set, the pairs are packed from the west and east edges inward instead of
+# centred on their columns, and sram_middle_gap is the least middle gap.
+set sram_row_from_edges 0
 
 # PLACEMENT GUIDES
 # Registers join a guide by name, gates by the registers around them. The
