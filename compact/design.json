@@ -1,0 +1,76 @@
+{
+ "top": "mdp_slice",
+ "files": [
+  "build/compact/src/rtl/mdp_bank_acc.v",
+  "build/compact/src/rtl/mdp_bank_ctrl.v",
+  "build/compact/src/rtl/mdp_clock_gate.v",
+  "build/compact/src/rtl/mdp_column.v",
+  "build/compact/src/rtl/mdp_config.v",
+  "build/compact/src/rtl/mdp_element_select.v",
+  "build/compact/src/rtl/mdp_issue.v",
+  "build/compact/src/rtl/mdp_lane.v",
+  "build/compact/src/rtl/mdp_port_regs.v",
+  "build/compact/src/rtl/mdp_read_xbar.v",
+  "build/compact/src/rtl/mdp_slice.v",
+  "build/compact/src/rtl/mdp_sram.v",
+  "build/compact/src/rtl/mdp_write_xbar.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.941,
+   "target_ns": 0.941
+  }
+ ],
+ "reset": {
+  "port": "n_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "mdp_slice_tb",
+  "files": [
+   "build/compact/src/model/mdp_model_pkg.sv",
+   "build/compact/src/tb/mdp_slice_test_pkg.sv",
+   "build/compact/src/tb/mdp_slice_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 2,
+  "plusargs": [
+   "+test=workload",
+   "+test=credits",
+   "+test=pairing",
+   "+test=forwarding",
+   "+test=rows",
+   "+test=config",
+   "+test=gates",
+   "+test=reset",
+   "+test=issue_control",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "build/compact/src/model/mdp_model_pkg.sv",
+ "macros": [
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "compact/settings.tcl",
+  "sdc": [
+   "compact/constraints/flow.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_groups_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
