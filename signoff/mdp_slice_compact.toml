@@ -53,6 +53,10 @@ built = "build/compact/views/*.lib"
 committed = "compact/views/*.csv"
 built = "build/compact/views/*.csv"
 
+[[rebuilt]]
+committed = "compact/views/*.sdc"
+built = "build/compact/views/*.sdc"
+
 # FAULTS
 # The patched copy with the pairing-disable bit ignored, as for release 1.1.
 [[fault]]
