@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed by reading and arithmetic against the requirements,
 once before design work (R1 to R11), once more after the layout was signed
-off (R12 to R14), once for the release 1.1 change (C1 to C5) and once for
-the 1.1875 GHz speed grade (S1 to S8), each before that work was done. Each
+off (R12 to R14), once for the release 1.1 change (C1 to C5), once for
+the 1.1875 GHz speed grade (S1 to S8) and once for the compact derivative
+(K1 to K4), each before that work was done. Each
 finding below was shown with a failing case. The first review's fixes went
 into the plan before the RTL was written; the second review's went into the
 specification, the reference model and the testbench, and the RTL needed
@@ -282,3 +283,50 @@ settings. The last column names the testbench run
      - SRAMs move in x, and in y only by multiples of 2.16 um.
      - The floorplan check's SRAM rules and the router's pin access on the
        fast layout; the fast grade keeps the standard SRAM places
+   * - K1
+     - The compact plan named the views and the GDS top cell
+       ``mdp_slice_compact`` while the RTL top and the locked bench keep
+       ``mdp_slice``. The sign-off decks look for a GDS cell named after the
+       design's top, so DRC and LVS would find no cell, and a renamed copy
+       handed over would not be the GDS that sign-off judged.
+     - high
+     - Every view of the derivative keeps ``mdp_slice``. It is told apart by
+       its folder (``compact/``) and configuration name, and a part's
+       library holds one kind of slice.
+     - SIGNOFF PASS of ``mdp_slice_compact`` with DRC and LVS run on the
+       compact GDS; ``make compact-check-handoff`` and ``make
+       check-compact-views`` on ``compact/views``
+   * - K2
+     - Chains are stitched again by location in a new layout, so their
+       lengths and output polarity change (the fast grade's chains 0 to 3
+       hold 428 flops and 4 to 15 hold 427, inverted). Release 1.1 patterns
+       on a compact unit would shift the wrong count and read outputs with
+       the wrong polarity.
+     - medium
+     - The integration notes give the compact chain table and say that
+       patterns are generated again from the compact netlist, with the list
+       of views that the chip takes again.
+     - The scan shift simulation through all sixteen chains of the compact
+       netlist (``make compact-check-scan``), which also holds the chain
+       table to the chain report
+   * - K3
+     - 7,288 um2 of instances in the 11,809 um2 compact core is 61.7% at
+       placement, 4.7 points over the standard check's 57% ceiling, and no
+       run showed that resynthesis at 941 ps gives area back (synthesis at
+       842 ps cost 74 um2).
+     - medium
+     - The budget counts 1.1's full area with no credit from resynthesis.
+       The derivative's utilization follows from the chip's slot, the
+       specification and README say that it starts near 62%, and its
+       floorplan check holds placement to 61.7%, -1.5 to +4 points.
+     - ``make compact-check-floorplan`` on every placement in CI, and the
+       global-route overflow at placement in the trial (r26)
+   * - K4
+     - Four compact slices are 622.08 um wide against 656.86 um, so the
+       unit's east pins, which carry the fill bus on to the cores, stand
+       34.78 um further west; only their heights are unchanged.
+     - low
+     - The plan keeps the pin heights, and the integration notes give the
+       unit's width and east pin positions.
+     - The pin check of the compact table against release 1.0's (``make
+       check-compact-views``) and the integration notes

@@ -484,3 +484,89 @@ places; an SRAM may move in x, and in y only by multiples of 2.16 um (eight
 rows), so that its pins stay on the M4 tracks.
 
 The four slices of a unit are of one grade.
+
+Compact derivative
+------------------
+
+The chip's cost-reduced part gives each slice a slot of 155.520 x 77.760 um,
+10.3% less area than the standard outline. The compact derivative is a third
+hard macro of the release 1.1 function for it, at the standard clock
+(941 ps) and with the standard grade's ports, budgets, pin sides and layers.
+Its module and every view keep the name ``mdp_slice``; the derivative is told
+apart by its folder and configuration. Everything inside the outline is laid
+out anew, and the four slices of a unit are of one kind.
+
+The core keeps the standard keep-outs and margins (1.026 um at the west and
+east on the site grid, two rows under the north pins, one row above the
+south edge), which gives the slot exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard
+     - compact
+   * - die
+     - 164.214 x 82.080 um, 13,478.7 um2
+     - 155.520 x 77.760 um, 12,093.2 um2
+   * - core
+     - 162.162 x 81.270 um (3,003 sites, 301 rows), 13,179 um2
+     - 153.468 x 76.950 um (2,842 sites, 285 rows), 11,809 um2
+   * - instances at placement, SRAMs and taps included
+     - 7,288 um2 (1.1), 55.3%
+     - planned 61.7%
+   * - after routing, hold buffers included
+     - 57.6%
+     - about 64%
+   * - logic region above the SRAM row
+     - 162.2 x 52.2 um
+     - 153.5 x 47.9 um
+
+The planned figure counts release 1.1's full instance area in the compact
+core, with no credit from resynthesis: synthesis at 941 ps no longer gains
+area once it meets the clock, and synthesis at 842 ps cost 74 um2. So the
+derivative starts near 62% at placement where the standard macro started at
+53%, because the chip fixes its slot. The floorplan check holds placement
+to 61.7%, -1.5 to +4 points, so an overfull placement still fails.
+
+The SRAM row keeps its height (28.0 um and a 1.08 um halo), so the fill band
+keeps its 455 M6 tracks and 66 to spare, while the logic region above loses
+13% of its area and 8% of its horizontal tracks. The standard row does not
+fit: four pairs with their channels (136.0 um), the 12.96 um middle gap and
+the halos need 155.4 um against 153.47 um. The 1.1 layout's channels are
+53% full and its middle gap 40%, and the gaps between neighbouring pairs
+hold almost nothing, so the channels keep their 17.28 um and the pairs are
+packed from the west and east edges inward:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - x (um)
+   * - pair 0 (low half, banks 0 and 1): SRAMs and channel
+     - 2.106 to 36.116
+   * - pair 1 (low half, banks 2 and 3)
+     - 38.286 to 72.296
+   * - middle gap, fill register column
+     - 72.296 to 83.214 (10.918 um)
+   * - pair 2 (high half, banks 0 and 1)
+     - 83.214 to 117.224
+   * - pair 3 (high half, banks 2 and 3)
+     - 119.394 to 153.404
+
+Each pair is one halo from the die's core edge or two halos from its
+neighbour, rounded onto the site grid away from it. The middle gap must hold
+the fill register column (8.64 um) and its two halos, 10.80 um, and the
+floorplan stops if it does not. The SRAMs stay at y = 0.27 um, so their
+pins meet the M4 tracks, and the west SRAM of each pair is mirrored, so that
+every signal pin faces its channel. Pair p still lies under column p but
+for 1.1 um: pair 1 begins inside column 0 and pair 2 ends inside column 3,
+and the middle gap stands across the boundary of columns 1 and 2.
+
+Pins follow the standard rules. The west and east pins keep release 1.0's
+offsets and layers, identical on both edges, and the north pins keep 1.0's
+layers and order, spread over the narrower columns (38.37 um each): about
+0.38 um a pin on M5 and 0.36 um on M3, clear of the M5 straps. The power
+grid keeps every pitch, so each net has 14 M7 straps instead of 15 for the
+same current. Hold buffers stay out of the SRAM channels unless they serve
+an SRAM input or a cell of that channel, as in the fast grade.

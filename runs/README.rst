@@ -270,3 +270,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,720
      - ``r25_release_1_2.rst``
+   * - r26
+     - 7b3f7be
+     - compact derivative trial: synthesis at 941 ps (netlist equal to 1.1's), the packed SRAM row (middle gap 10.918 um), placement at 61.5%, routing and repair; sign-off slack, electrical and frozen pass on it
+     - +37.0 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 2
+     -
+     - 5,631
+     - ``r26_compact_trial.rst``

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
 result [expr {$utilization >= $core_utilization - $utilization_below && $utilization <= $core_utilization + $utilization_above}] \
-  [format "utilization %.1f%%, target %.0f%% (-%.1f to +%.1f points)" [expr {100 * $utilization}] \
+  [format "utilization %.1f%%, target %.1f%% (-%.1f to +%.1f points)" [expr {100 * $utilization}] \
     [expr {100 * $core_utilization}] [expr {100 * $utilization_below}] [expr {100 * $utilization_above}]]
 
 # KEEP-OUTS
