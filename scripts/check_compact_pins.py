@@ -50,58 +50,15 @@ def number(row, column):
 
 
 # PIN TABLE AGAINST 1.0
-def compare_table(committed_columns, committed_rows, built_columns, built_rows, name, limits):
-    result(built_columns == committed_columns,
-           f"{name} columns: {len(built_columns)} built, {len(committed_columns)} committed"
-           + ("" if built_columns == committed_columns else f", built {','.join(built_columns)}"))
-
-    committed_ports = [row["port"] for row in committed_rows]
-    built_ports = [row["port"] for row in built_rows]
-    moved = [f"row {index + 2}: {built} against {committed}"
-             for index, (committed, built) in enumerate(zip(committed_ports, built_ports)) if committed != built]
-    result(not moved and len(built_ports) == len(committed_ports),
-           f"{name} port: {len(built_ports) - len(moved)} of {len(built_ports)} built rows name the committed "
-           f"row's port, {len(committed_ports)} committed rows" + (f" ({shown(moved)})" if moved else ""))
-
-    committed_by_port = {row["port"]: row for row in committed_rows}
-    shared = [row for row in built_rows if row["port"] in committed_by_port]
-    for column in EQUAL:
-        if column not in built_columns or column not in committed_columns:
-            result(False, f"{name} {column}: no such column in the "
-                   f"{'built' if column not in built_columns else 'committed'} table")
-            continue
-        differ = [f"{row['port']} {row[column]!r} against {committed_by_port[row['port']][column]!r}"
-                  for row in shared if row[column] != committed_by_port[row["port"]][column]]
-        result(not differ and len(shared) == len(committed_rows),
-               f"{name} {column}: {len(shared) - len(differ)} of {len(committed_rows)} committed ports equal"
-               + (f" ({shown(differ)})" if differ else ""))
+def compare_table(committed, built, name, limits):
+    check_drop_in.compare_rows(result, name, committed, built, EQUAL, built_first=True)
 
     # Func budgets against the derivative's own locked limits as well
     if limits is None:
         result(False, f"{name} func budgets not checked, since the limits were not read")
         return
     limits_name, entries, clocks, _ = limits
-    for column, bound in check_drop_in.BUDGETS.items():
-        if column not in built_columns:
-            continue
-        differ = []
-        for row in built_rows:
-            budget, _, _ = check_handoff.port_limits(row["port"], row["direction"], "func", entries, clocks,
-                                                     check_drop_in.MODES)
-            given = row[column]
-            if budget is None:
-                if given != "":
-                    differ.append(f"{row['port']} {given} against none")
-                continue
-            try:
-                wrong = abs(float(given) - budget[bound]) > check_drop_in.ROUNDING
-            except ValueError:
-                wrong = True
-            if wrong:
-                differ.append(f"{row['port']} {given!r} against {budget[bound]:.4f}")
-        result(not differ, f"{name} {column}: {len(built_rows) - len(differ)} of {len(built_rows)} ports hold the "
-               f"budget of {limits_name}, period {clocks['func']['period_ns']} ns"
-               + (f" ({shown(differ)})" if differ else ""))
+    check_drop_in.check_budgets(result, name, built, limits_name, entries, clocks, compared=EQUAL, quoted=True)
 
 
 # WEST, EAST AND SOUTH
@@ -283,9 +240,8 @@ def main():
         macro = None
 
     if committed and built:
-        (committed_columns, committed_rows), (built_columns, built_rows) = committed, built
-        attempt("pin table", compare_table, committed_columns, committed_rows, built_columns, built_rows,
-                table_name, limits)
+        committed_rows, built_rows = committed[1], built[1]
+        attempt("pin table", compare_table, committed, built, table_name, limits)
         attempt("west and east offsets", check_sides, committed_rows, built_rows)
         if macro is not None:
             attempt("north pins", check_north, committed_rows, built_rows, macro["size"][0],

@@ -64,43 +64,48 @@ def read_table(path):
     return reader.fieldnames, rows
 
 
-def compare_table(committed_path, built_path, limits_path):
-    committed_columns, committed_rows = read_table(committed_path)
-    built_columns, built_rows = read_table(built_path)
-    name = os.path.basename(built_path)
-
-    result(built_columns == committed_columns,
+# Both pin checks call this with their own result(), so that each counts its own failures.
+def compare_rows(report, name, committed, built, columns, built_first=False):
+    committed_columns, committed_rows = committed
+    built_columns, built_rows = built
+    report(built_columns == committed_columns,
            f"{name} columns: {len(built_columns)} built, {len(committed_columns)} committed"
            + ("" if built_columns == committed_columns else f", built {','.join(built_columns)}"))
 
     # Ports in the committed order
     committed_ports = [row["port"] for row in committed_rows]
     built_ports = [row["port"] for row in built_rows]
+    pairs = [(built_port, committed_port) if built_first else (committed_port, built_port)
+             for committed_port, built_port in zip(committed_ports, built_ports)]
     moved = [f"row {index + 2}: {first} against {second}"
-             for index, (first, second) in enumerate(zip(committed_ports, built_ports)) if first != second]
-    result(not moved and len(built_ports) == len(committed_ports),
+             for index, (first, second) in enumerate(pairs) if first != second]
+    report(not moved and len(built_ports) == len(committed_ports),
            f"{name} port: {len(built_ports) - len(moved)} of {len(built_ports)} built rows name the committed "
            f"row's port, {len(committed_ports)} committed rows" + (f" ({shown(moved)})" if moved else ""))
 
+    # Equal columns
     committed_by_port = {row["port"]: row for row in committed_rows}
-    built_by_port = {row["port"]: row for row in built_rows}
-    shared = [port for port in built_ports if port in committed_by_port]
-    for column in GEOMETRY:
+    shared = [row for row in built_rows if row["port"] in committed_by_port]
+    for column in columns:
         if column not in built_columns or column not in committed_columns:
-            result(False, f"{name} {column}: no such column in the {'built' if column not in built_columns else 'committed'} table")
+            report(False, f"{name} {column}: no such column in the "
+                   f"{'built' if column not in built_columns else 'committed'} table")
             continue
-        differ = [f"{port} {built_by_port[port][column]!r} against {committed_by_port[port][column]!r}"
-                  for port in shared if built_by_port[port][column] != committed_by_port[port][column]]
-        result(not differ and len(shared) == len(committed_rows),
+        differ = [f"{row['port']} {row[column]!r} against {committed_by_port[row['port']][column]!r}"
+                  for row in shared if row[column] != committed_by_port[row["port"]][column]]
+        report(not differ and len(shared) == len(committed_rows),
                f"{name} {column}: {len(shared) - len(differ)} of {len(committed_rows)} committed ports equal"
                + (f" ({shown(differ)})" if differ else ""))
 
-    # Func budgets of the grade's own limits, not the committed ones
-    entries, clocks = check_handoff.read_limits(limits_path, MODES)
-    limits_name = os.path.basename(limits_path)
+
+# A budget column that compare_rows already found missing is skipped here, and
+# quoted=True quotes every wrong value the way the equal-column lines do.
+def check_budgets(report, name, built, limits_name, entries, clocks, compared=(), quoted=False):
+    built_columns, built_rows = built
     for column, bound in BUDGETS.items():
         if column not in built_columns:
-            result(False, f"{name} {column}: no such column in the built table")
+            if column not in compared:
+                report(False, f"{name} {column}: no such column in the built table")
             continue
         differ = []
         for row in built_rows:
@@ -116,10 +121,22 @@ def compare_table(committed_path, built_path, limits_path):
                 differ.append(f"{row['port']} {given!r} against {budget[bound]:.4f}")
                 continue
             if abs(value - budget[bound]) > ROUNDING:
-                differ.append(f"{row['port']} {given} against {budget[bound]:.4f}")
-        result(not differ, f"{name} {column}: {len(built_rows) - len(differ)} of {len(built_rows)} ports hold the "
+                differ.append(f"{row['port']} {given!r} against {budget[bound]:.4f}" if quoted
+                              else f"{row['port']} {given} against {budget[bound]:.4f}")
+        report(not differ, f"{name} {column}: {len(built_rows) - len(differ)} of {len(built_rows)} ports hold the "
                f"budget of {limits_name}, period {clocks['func']['period_ns']} ns"
                + (f" ({shown(differ)})" if differ else ""))
+
+
+def compare_table(committed_path, built_path, limits_path):
+    committed = read_table(committed_path)
+    built = read_table(built_path)
+    name = os.path.basename(built_path)
+    compare_rows(result, name, committed, built, GEOMETRY)
+
+    # Func budgets of the grade's own limits, not the committed ones
+    entries, clocks = check_handoff.read_limits(limits_path, MODES)
+    check_budgets(result, name, built, os.path.basename(limits_path), entries, clocks)
 
 
 def main():
