@@ -428,3 +428,45 @@ besides the flat abutment also failed on the stand-in, for example:
 
    FAIL mdp_slice_pins.csv offset_um: 1518 of 1519 committed ports equal (e_fill_data[0] '1.360' against '1.104')
    FAIL mdp_slice_pins.csv func_max_ns: 1518 of 1519 ports hold the budget of mdp_slice_fast.limits.toml, period 0.842 ns (w_cmd_valid 0.518 against 0.4631)
+
+Compact derivative
+------------------
+
+The compact derivative runs the same rules as the fast grade: both are
+instances of one template in ``grades.mk``, so each ``fast-`` target has a
+``compact-`` twin that writes under ``build/compact`` and reads the
+derivative's constraints (``compact/constraints``, which source the
+standard ones) and its locked limits (``signoff/mdp_slice_compact.limits.toml``).
+``make compact-project-checks`` runs them all, and ``COMPACT_LAYOUT_DIR``
+and ``COMPACT_OUT_DIR`` may name a stand-in layout and a folder for its
+results. The derivative also commits its mode SDCs in ``compact/views/``.
+
+Its abstract cannot equal release 1.0's, since the outline, the north pin
+offsets and the supply pins differ. ``make check-compact-views`` runs
+``scripts/check_compact_pins.py`` instead, which holds the pin table to
+``views/mdp_slice_pins.csv`` in port order, names, directions, edges,
+layers, widths, depths, drivers, loads and every budget column (the func
+budgets against the derivative's limits as well), and every west and east
+offset to 0.001 um. For the north edge it requires ``clk`` within 2.0 um of
+the middle, every bit of lane j over column j of the core (four columns of
+38.367 um from x = 1.026 um), the six control ports over column 0, the pins
+of each layer in release 1.0's order, and no pin on the south edge. It reads
+the die from the abstract, holds its area to the limits' die area goal, and
+checks that every signal pin of the abstract agrees with its table row.
+
+The check passed on a stand-in (release 1.0's table and abstract with the
+north offsets mapped into the compact columns) and failed on the stand-in
+with ``w_fill_data[0]`` moved up by 0.256 um, with ``n_op_data[320]`` (lane
+2) moved onto the offset of ``n_op_data[160]`` in column 1, and on release
+1.0's own views, whose die is outside the goal. The first two are planted
+faults of the configuration:
+
+.. code-block:: text
+
+   FAIL west offsets: 371 of 372 committed west pins at their 1.0 offset, 0 added (w_fill_data[0] 1.360 against 1.104)
+   FAIL north lanes: 767 of 768 lane bits over their own column, 4 columns of 38.367 um from 1.026 um, 0 north pins of no lane (n_op_data[320] at 40.451 outside column 2 77.760 to 116.127)
+
+The other nine faults are the fast grade's, planted in the derivative's
+files. The floorplan check holds placement to the derivative's planned
+61.7%, -1.5 to +4 points; with a planned figure of 55% it fails on the same
+placement (r27). The figures on the compact layout are in run r27.

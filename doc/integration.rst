@@ -641,6 +641,225 @@ VDD (1.31%) and 9.0 mV on VSS (1.29%), 44% and 43% of its 3% budget. Power,
 current and drop come from sign-off run r24; the SRAM figures rest on the
 typical-only view and are estimates.
 
+Compact derivative
+------------------
+
+The compact derivative is a third hard macro of the release 1.1 function,
+for the cost-reduced part's slot of 155.520 x 77.760 um (12,093.2 um2). It
+runs at 941 ps with the standard grade's ports, budgets, pin sides, layers
+and register map, and its module and every view keep the name
+``mdp_slice``. Its views are in ``compact/views/`` and ``make
+compact-handoff`` writes the rest (``build/compact/handoff/``). The four
+slices of a unit must be of one kind: two compact slices abut each other,
+never a compact and a standard slice, whose outlines and clock trees differ.
+
+A unit of four compact slices is 622.08 um wide, against 656.86 um for the
+standard unit. The west and east pins keep release 1.0's heights and layers
+(fill bus from y = 1 to 27 um, command, index and scan from 40 to 60 um),
+identical on both edges, so slice k's east pins land on slice k+1's west
+pins as before. The unit's east pins, which carry the fill bus on to the
+cores, stand at x = 622.08 um from the unit's west edge, 34.78 um further
+west than in the standard unit, at the same heights.
+
+The north pins keep release 1.0's layers (M5 and M3) and order, spread over
+four columns of 38.367 um from x = 1.026 um, about 0.38 um a pin on M5 and
+0.36 um on M3. ``clk`` stands at x = 77.772 um. The pin table in
+``compact/views/`` gives every offset; the north offsets of the standard
+table do not apply.
+
+.. list-table:: North pins of the compact derivative (centres, um)
+   :header-rows: 1
+
+   * - lane j, column j
+     - column
+     - ``n_op_data[160j+159:160j]``
+   * - 0 (with the six control ports)
+     - 1.026 to 39.393
+     - 3.228 to 32.409
+   * - 1
+     - 39.393 to 77.760
+     - 40.476 to 69.777
+   * - 2
+     - 77.760 to 116.127
+     - 79.836 to 109.125
+   * - 3
+     - 116.127 to 154.494
+     - 117.228 to 147.321
+
+Lane j's extract bits ``n_ext_data[32j+31:32j]`` follow its operand bits in
+the same column. ``make check-compact-views`` holds the table to release
+1.0's in port order, names, directions, edges, layers, widths, depths,
+drivers, loads, budgets and every west and east offset, and each lane's
+north bits to their column.
+
+The supply straps keep their width (0.544 um) and pitch (10.8 um a net), so
+each net has 14 full-height M7 straps instead of 15: VSS at x = 6.426 um and
+every 10.8 um to 146.826 um, VDD at 11.826 um and every 10.8 um to
+152.226 um.
+
+What the chip takes again for the compact derivative:
+
+* the abstract LEF, the Liberty models (SS, TT, FF), the mode SDCs and the
+  pin table in ``compact/views/``;
+* the netlist, the SPEF and the GDS from ``make compact-handoff``;
+* the scan chain table below, with patterns generated again from the
+  compact netlist.
+
+.. list-table:: Chain lengths, compact derivative (chain report of the compact layout)
+   :header-rows: 1
+
+   * - chains
+     - flops a slice
+     - flops a unit
+     - bit at ``e_scan_out`` of one slice
+   * - 0 to 3
+     - 428
+     - 1,712
+     - true
+   * - 4 to 15
+     - 427
+     - 1,708
+     - inverted
+
+The lengths and polarities equal the fast grade's and differ from release
+1.1's (chains 0 to 2 and 9 at 428, true), and the order of the flops in each
+chain is the compact layout's own, so neither 1.1's nor the fast grade's
+patterns apply.
+
+The tables below are printed by ``python3 scripts/port_timing.py
+compact/views``, read as the tables for the standard grade above.
+
+.. list-table:: Inputs, setup / hold (compact derivative, Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - ``n_rst_n``
+     - -31 / 106
+     - -33 / 86
+     - -33 / 73
+   * - ``n_scan_en``
+     - 177 / 92
+     - 125 / 68
+     - 102 / 57
+   * - ``n_op_valid``
+     - 161 / 124
+     - 107 / 91
+     - 87 / 73
+   * - ``n_op_data``
+     - 32 / 108
+     - 3 / 87
+     - -8 / 75
+   * - ``w_fill_valid``
+     - -20 / 104
+     - -28 / 83
+     - -29 / 70
+   * - ``w_fill_data``
+     - 28 / 131
+     - 6 / 93
+     - -3 / 76
+   * - ``w_cmd_valid``
+     - -30 / 98
+     - -35 / 82
+     - -31 / 73
+   * - ``w_cmd_data``
+     - 16 / 119
+     - -5 / 89
+     - -13 / 74
+   * - ``w_inst_idx``
+     - -38 / 105
+     - -38 / 86
+     - -34 / 74
+   * - ``w_scan_in``
+     - -24 / 104
+     - -30 / 87
+     - -30 / 74
+
+.. list-table:: Outputs, clock to output, fastest to slowest (compact derivative, Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - ``n_ext_valid``
+     - 387 to 407
+     - 269 to 281
+     - 202 to 210
+   * - ``n_credit``
+     - 325 to 363
+     - 231 to 254
+     - 177 to 192
+   * - ``n_ext_data``
+     - 362 to 491
+     - 255 to 339
+     - 193 to 252
+   * - ``e_fill_valid``
+     - 450 to 481
+     - 313 to 330
+     - 233 to 243
+   * - ``e_fill_data``
+     - 370 to 539
+     - 264 to 369
+     - 202 to 271
+   * - ``e_cmd_valid``
+     - 468 to 509
+     - 336 to 355
+     - 256 to 269
+   * - ``e_cmd_data``
+     - 399 to 527
+     - 279 to 365
+     - 209 to 277
+   * - ``e_inst_idx``
+     - 444 to 487
+     - 316 to 339
+     - 241 to 255
+   * - ``e_scan_out``
+     - 348 to 466
+     - 254 to 326
+     - 199 to 247
+
+.. list-table:: Clock pin (compact derivative, Liberty models, SS, TT, FF)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` pin load (fF)
+     - 6.30
+     - 6.39
+     - 6.53
+   * - insertion delay, earliest to latest sink (ps)
+     - 151 to 216
+     - 111 to 159
+     - 88 to 128
+
+Two abutted compact slices, timed east to west with the models alone (``make
+compact-check-abutment``), keep setup +336.3, +535.5 and +643.6 ps and hold
++213.5, +143.2 and +100.6 ps at SS, TT and FF. Flat timing of the pair from
+the netlist and SPEF (``make compact-check-flat-abutment``, the router's
+timer) passes at every corner: setup +5.5 ps at SS inside the pair, 19.5 ps
+below the slice alone, on an accumulator adder path (the timer difference
+described for the fast grade), and hold +13.1 ps at FF, equal to the slice
+alone. The clock tree reaches its sinks at 150.0 to 224.0 ps at SS with the
+derates, SRAM clock pins included, a skew of 74.0 ps (``make
+compact-check-clock``).
+
+At TT on the bench workload the compact slice draws 87.4 mW (SRAMs 58.9 mW,
+with 1.5 mW counted for each), against 87.5 mW for the standard grade: the
+function, clock and netlist are the same, and the shorter wires (280.9 mm in
+all) save about as much as the denser placement costs. Leakage at TT is
+1.07 mW. At 0.70 V this is 125 mA into VDD and out of VSS over 14 straps a
+net instead of 15. The slice's own static drop is 12.8 mV on VDD (1.83%) and
+7.2 mV on VSS (1.03%), 61% and 34% of its 3% budget. The VDD figure is at
+the westmost SRAM (bank 0, low half), whose nearest VDD strap stands at
+x = 11.826 um, past its east edge; in the standard layout that SRAM sat
+under a strap. Power, current and drop come from sign-off run r27; the SRAM
+figures rest on the typical-only view and are estimates.
+
 Hand-off views
 --------------
 

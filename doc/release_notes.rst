@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the compact derivative, ``mdp_slice_compact``, a third hard
+macro of the release 1.1 function for the cost-reduced part's slot of
+155.520 x 77.760 um (12,093.2 um2, 10.3% less than the standard outline).
+It runs at 941 ps with the standard grade's ports, budgets, pin sides,
+layers and register map, and is a new implementation from synthesis on.
+Every view keeps the macro name ``mdp_slice``, and the derivative is told
+apart by its folder (``compact/``), build folder (``build/compact``) and
+configuration. The standard and fast grades are unchanged: the shared
+floorplan script takes one new setting (the SRAM pairs packed from the
+edges), off by default, and the 1.0 DEF (1ceb2505...), the 1.1 ECO DEF
+(239572e8...) and the fast DEF (4799a142...) rebuild byte for byte.
+
+- The derivative implements the 1.1 RTL without a patch. Synthesis at
+  941 ps gives the 1.1 reference netlist byte for byte.
+- The core keeps the standard keep-outs and margins (153.468 x 76.950 um).
+  The SRAM row is packed from the west and east edges inward with the
+  standard 17.28 um channels, which leaves a middle gap of 10.918 um for the
+  fill register column; the channels of the 1.1 layout were 53% full and
+  the gaps between neighbouring pairs nearly empty (r26).
+- The derivative starts at 61.5% at placement (planned 61.7%, no credit from
+  resynthesis) where the standard macro started at 53%, because the chip
+  fixes its slot. Its floorplan check holds placement to 61.7%, -1.5 to +4
+  points.
+- North pins keep release 1.0's layers and order over four columns of
+  38.367 um, and west and east pins keep 1.0's offsets. Each supply net has
+  14 M7 straps instead of 15.
+- Hold buffers in the SRAM channels serve SRAM inputs or the channel's own
+  cells only (133 and 546 on the final layout), as in the fast grade.
+- The trial met both aims at the first attempt (r26): sign-off setup
+  +37.0 ps at SS and hold +12.5 ps at FF, so no other lever was tried.
+- The configuration's frozen table holds the port list, directions, pin
+  edges and pin order to the rebuilt 1.1 layout. ``make check-compact-views``
+  holds the pin table to release 1.0's and each lane's north pins to its
+  column, and was seen to fail on a moved west pin and on a north pin outside
+  its column (both planted faults of the configuration).
+- The committed views in ``compact/views/`` are the abstract, the Liberty
+  models at SS, TT and FF, the pin table and the mode SDCs. The chip takes
+  all of them again, with the netlist, SPEF, GDS and the compact chain table
+  (chains 0 to 3 of 428 flops, output true, and 4 to 15 of 427, inverted);
+  scan patterns are generated again from the compact netlist.
+- The fast grade's check and view rules became one template
+  (``grades.mk``) that serves the fast grade and the compact derivative;
+  ``make -n`` of every fast target is unchanged.
+- ``make signoff`` now rebuilds and signs off all three macros, and ``make
+  signoff-compact`` runs the derivative alone. ``make ci`` runs a third line
+  with the derivative's lock, design, bench, placement, equivalence of the
+  placed netlist, early run and floorplan check.
+- The README became a short one, and the release history moved here.
+
+Run r27, the sign-off command with ``--record`` on the compact layout of
+dd6dd17 (DEF sha256 a279b718...), gave SIGNOFF PASS for
+``mdp_slice_compact`` with 31 checks, and every own check passed on its
+layout. The routed layout is pictured in ``doc/images/mdp_slice_compact.png``
+(``make compact-picture``) and the placement in
+``doc/images/mdp_slice_compact_placed.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact derivative, run r27
+     - standard grade, release 1.1
+   * - die
+     - 155.520 x 77.760 um, 12,093.2 um2
+     - 164.214 x 82.080 um, 13,478.7 um2
+   * - utilization at placement, final
+     - 61.5%, 64.0%
+     - 55.3%, 57.6%
+   * - setup at SS, ``func`` at 941 ps
+     - +37.0 ps
+     - +31.5 ps
+   * - hold at FF
+     - +12.5 ps
+     - +11.9 ps
+   * - clock insertion and skew at SS
+     - 150.0 to 224.0 ps, 74.0 ps
+     - 149.4 to 211.2 ps, 61.8 ps
+   * - SLVT share
+     - 5.3%
+     - 6.4%
+   * - static IR drop, VDD and VSS
+     - 1.83%, 1.03%
+     - 1.25%, 1.23%
+   * - power at TT, bench workload
+     - 87.4 mW (SRAMs 58.9 mW)
+     - 87.5 mW (SRAMs 58.9 mW)
+   * - two abutted slices, flat, router's timer
+     - setup +5.5 ps at SS, hold +13.1 ps at FF
+     - setup +18.7 ps, hold +13.0 ps
+   * - faults caught
+     - 11 of 11
+     - 9 of 9
+
+Known limits of release 1.3:
+
+- The flat pair of two compact slices reads setup inside the pair 19.5 ps
+  below the slice alone on the router's timer, the kind of gap that OpenSTA
+  did not show for the fast grade.
+- The VDD drop peaks at the westmost SRAM, which the packed row moved off
+  its nearest VDD strap; it is 61% of the 3% budget.
+- The DRC deck checks 36 of the compact die's 128 windows a run, so coverage
+  comes from several draws (r27, r28).
+- The SRAM figures rest on the typical-only SRAM view and are estimates.
+
 Release 1.2
 -----------
 

@@ -27,6 +27,20 @@ mdp_slice-eco,setup_slack_ns,0.031549
 mdp_slice-eco,synth_cells,30302
 mdp_slice-eco,timed_endpoints,29830
 mdp_slice-eco,wire_length_um,280517
+mdp_slice_compact,bench_cycles,4353
+mdp_slice_compact,bench_groups_per_kcycle,1000
+mdp_slice_compact,cell_area_um2,5631.04
+mdp_slice_compact,core_area_um2,11809.4
+mdp_slice_compact,die_area_um2,12093.2
+mdp_slice_compact,excepted_endpoints,0
+mdp_slice_compact,exceptions,2
+mdp_slice_compact,hold_slack_ns,0.012486
+mdp_slice_compact,period_ns,0.941
+mdp_slice_compact,power_mw,87.4054
+mdp_slice_compact,setup_slack_ns,0.037007
+mdp_slice_compact,synth_cells,30302
+mdp_slice_compact,timed_endpoints,29830
+mdp_slice_compact,wire_length_um,280855
 mdp_slice_fast,bench_cycles,4353
 mdp_slice_fast,bench_groups_per_kcycle,1000
 mdp_slice_fast,cell_area_um2,5719.68
