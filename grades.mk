@@ -163,7 +163,7 @@ $(1)-xcheck $(1)-model-test: $(1)-src
 # any did.
 $(1)-project-checks:
 	@failed=""; $(backslash)
-	for step in $(1)-handoff $(1)-own-checks $(1)-check-flat-abutment $$($(2)_VIEW_CHECKS) check-$(1)-views $(1)-xcheck $(backslash)
+	for step in $(1)-check-floorplan $(1)-handoff $(1)-own-checks $(1)-check-flat-abutment $$($(2)_VIEW_CHECKS) check-$(1)-views $(1)-xcheck $(backslash)
 	    $(1)-model-test; do $(backslash)
 	  $$(MAKE) --no-print-directory $$$$step || failed="$$$$failed $$$$step"; $(backslash)
 	done; $(backslash)
