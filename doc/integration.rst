@@ -842,9 +842,10 @@ compact-check-abutment``), keep setup +336.3, +535.5 and +643.6 ps and hold
 +213.5, +143.2 and +100.6 ps at SS, TT and FF. Flat timing of the pair from
 the netlist and SPEF (``make compact-check-flat-abutment``, the router's
 timer) passes at every corner: setup +5.5 ps at SS inside the pair, 19.5 ps
-below the slice alone, on an accumulator adder path (the timer difference
-described for the fast grade), and hold +13.1 ps at FF, equal to the slice
-alone. The clock tree reaches its sinks at 150.0 to 224.0 ps at SS with the
+below the slice alone, on an accumulator adder path, and hold +13.1 ps at
+FF, equal to the slice alone. OpenSTA reads the same pair at SS like the
+slice alone (+28.9 ps); the router's timer adds a term for adder inputs that
+switch together on two arcs of the pair only. The clock tree reaches its sinks at 150.0 to 224.0 ps at SS with the
 derates, SRAM clock pins included, a skew of 74.0 ps (``make
 compact-check-clock``).
 

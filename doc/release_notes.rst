@@ -100,8 +100,9 @@ layout. The routed layout is pictured in ``doc/images/mdp_slice_compact.png``
 Known limits of release 1.3:
 
 - The flat pair of two compact slices reads setup inside the pair 19.5 ps
-  below the slice alone on the router's timer, the kind of gap that OpenSTA
-  did not show for the fast grade.
+  below the slice alone on the router's timer, which adds a term for adder
+  inputs that switch together on two arcs of the pair only; OpenSTA reads
+  the pair and the slice alike (+28.9 ps at SS).
 - The VDD drop peaks at the westmost SRAM, which the packed row moved off
   its nearest VDD strap; it is 61% of the 3% budget.
 - The DRC deck checks 36 of the compact die's 128 windows a run, so coverage

@@ -123,8 +123,12 @@ Own checks
 
 The flat pair's setup reads 19.5 ps worse than the slice alone on the
 router's timer, on an accumulator path (``result[2]`` to ``result[31]``),
-the same kind of gap as the fast grade's 21 ps, which OpenSTA did not show
-there. It was not examined with OpenSTA on the compact pair.
+the same kind of gap as the fast grade's 21 ps. A scratch session after this
+run timed the check's own pair and boundary SPEF in OpenSTA at SS: pair and
+slice alike at +28.9 ps, and +50.7 ps on the check's path. The router's timer
+adds a delay term for adder inputs that it takes to switch together, on two
+full-adder arcs of that path in the pair only (8.8 and 11.1 ps), which makes
+up the 19.5 ps (tools/README.rst, Known differences).
 
 The floorplan check passes on the placement (61.5% against 61.7%, -1.5 to
 +4 points, 8 SRAMs in facing pairs along the south edge, 16 chains). With a

@@ -99,9 +99,10 @@ Open, and weaknesses that the checks pass with little margin:
 - Release 1.3's clean-checkout `make signoff` is recorded after the release
   commit, as for 1.2.
 - Compact flat pair on the router's timer: setup inside the pair reads
-  +5.5 ps at SS, 19.5 ps below the slice alone, on accumulator adder paths
-  (the timer difference shown for the fast grade; not examined with OpenSTA
-  on the compact pair). Hold inside the pair equals the slice alone.
+  +5.5 ps at SS, 19.5 ps below the slice alone, because that timer adds a
+  term for adder inputs that switch together on two arcs of the pair only.
+  OpenSTA reads the pair and the slice alike at +28.9 ps (tools/README.rst,
+  Known differences). Hold inside the pair equals the slice alone.
 - Compact static drop on VDD is 1.83% (61% of the budget), at the westmost
   SRAM, whose nearest VDD strap stands past its east edge.
 - In the compact derivative, 546 hold buffers of the channels' own cells
