@@ -97,6 +97,26 @@ layout. The routed layout is pictured in ``doc/images/mdp_slice_compact.png``
      - 11 of 11
      - 9 of 9
 
+Release 1.3 is commit a48f1d9. ``make signoff`` from a clean checkout of it
+(run r28, 141 minutes beside two DRC draws, exit 0) gave SIGNOFF PASS at the
+release bars for the 1.1 ECO configuration, ``mdp_slice_fast`` and
+``mdp_slice_compact`` (32 checks each, the records held against r19, r24 and
+r27), proved the routed fast and compact netlists equal to the RTL, and
+passed every own check of the three. The 1.0 start hash held, and the ECO,
+fast and compact DEFs were byte for byte as released (239572e8...,
+4799a142... and a279b718...). Draws of the sign-off DRC deck with 25 seeds
+were clean and covered 125 of the compact die's 128 windows; the three left
+lie over SRAMs and halos, which the deck draws rarely.
+
+After the release, on main only (a48f1d9 unchanged):
+
+- tools/README.rst records why the router's timer reads the compact flat
+  pair 19.5 ps below the slice alone, and OpenSTA's reading of the same pair
+  (+28.9 ps, like the slice alone); the README, integration notes, release
+  notes and r27 say so.
+- Runs r28 and the DRC draws are recorded, and the README carries r28's
+  figures.
+
 Known limits of release 1.3:
 
 - The flat pair of two compact slices reads setup inside the pair 19.5 ps
@@ -105,8 +125,9 @@ Known limits of release 1.3:
   the pair and the slice alike (+28.9 ps at SS).
 - The VDD drop peaks at the westmost SRAM, which the packed row moved off
   its nearest VDD strap; it is 61% of the 3% budget.
-- The DRC deck checks 36 of the compact die's 128 windows a run, so coverage
-  comes from several draws (r27, r28).
+- The DRC deck checks 36 of the compact die's 128 windows a run. 25 clean
+  draws covered 125; windows (0, 0), (12, 0) and (15, 1), over SRAMs and
+  halos, were in no draw (r28).
 - The SRAM figures rest on the typical-only SRAM view and are estimates.
 
 Release 1.2

@@ -290,3 +290,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,631
      - ``r27_compact_signoff.rst``
+   * - r28
+     - a48f1d9
+     - release 1.3: ``make signoff`` from a clean checkout; the 1.0 start hash, the ECO, fast and compact DEFs as released; SIGNOFF PASS of the 1.1 ECO, the fast grade and the compact derivative (32 checks each, records held), every own check of the three; compact DRC draws 2 to 25 clean, 125 of 128 windows
+     - +37.0 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 2
+     - 0
+     - 5,631
+     - ``r28_release_1_3.rst``

@@ -20,9 +20,10 @@ the release 1.1 function and RTL in the cost-reduced part's slot of 155.520 x 77
 layers, and every one of its views keeps the macro name `mdp_slice`.
 Because the chip fixes its slot, the compact derivative starts near 62%
 utilization at placement instead of the standard macro's 53% (planned
-61.7%, held by its floorplan check at -1.5/+4 points). Run r27 gave SIGNOFF
-PASS for `mdp_slice_compact` with 31 checks, and every own check passed on
-its layout.
+61.7%, held by its floorplan check at -1.5/+4 points). Release 1.3 is
+commit a48f1d9: `make signoff` from a clean checkout of it (run r28) gave
+SIGNOFF PASS for all three macros at the release bars, and every own check
+passed on each layout.
 
 <img src="doc/images/mdp_slice_routed.png" alt="routed slice" width="480">
 
@@ -34,16 +35,16 @@ checks) and r20 (a clean checkout of the release commit bbf34ed). Fast
 grade figures are from r24 (the same on the fast layout of f630906) and r25
 (the release commit 7ce06be). Compact figures are from r26 (the trial) and
 r27 (the sign-off command with `--record` on the compact layout of dd6dd17,
-DEF a279b718..., and every own check on it). Each repeat ran on a
-byte-identical layout.
+DEF a279b718..., and every own check on it) and r28 (the release commit
+a48f1d9). Each repeat ran on a byte-identical layout.
 The run column gives the standard, fast and compact runs in that order.
 Release 1.0's figures are in the release notes, and
 [runs/README.rst](runs/README.rst) lists every run.
 
 | target | limit | standard 1.1 | fast 1.2 | compact 1.3 | run |
 |---|---|---|---|---|---|
-| setup, `func`, SS, 5% OCV, 28 ps uncertainty | >= 0 (aim +20 ps) | +31.5 ps at 941 ps | +32.9 ps at 842 ps | +37.0 ps at 941 ps | r19, r20 / r24, r25 / r26, r27 |
-| hold, `func`, FF, 10 ps uncertainty | >= 0 (aim +10 ps) | +11.9 ps | +11.6 ps | +12.5 ps | r19, r20 / r24, r25 / r26, r27 |
+| setup, `func`, SS, 5% OCV, 28 ps uncertainty | >= 0 (aim +20 ps) | +31.5 ps at 941 ps | +32.9 ps at 842 ps | +37.0 ps at 941 ps | r19, r20 / r24, r25 / r26, r27, r28 |
+| hold, `func`, FF, 10 ps uncertainty | >= 0 (aim +10 ps) | +11.9 ps | +11.6 ps | +12.5 ps | r19, r20 / r24, r25 / r26, r27, r28 |
 | setup and hold, `shift` at 4.0 ns, SS and FF | >= 0 | +1,532 ps, +11.9 ps | +1,532 ps, +11.6 ps | +1,539 ps, +12.5 ps | r19, r20 / r24 / r27 |
 | hold into the SRAM inputs, FF | | - | +15.9 ps | +15.7 ps | r24 / r27 |
 | port budgets, west in 55%, east out 45%, north in 50% and out 45% of the period | met | - | met: 463.1, 378.9, 421.0 and 378.9 ps | met: 518, 423, 470 and 423 ps | r24 / r27 |
@@ -63,7 +64,7 @@ Release 1.0's figures are in the release notes, and
 | two abutted slices, flat from netlist and SPEF, router's timer | >= 0 | setup +18.7 ps at SS, hold +13.0 ps at FF | setup +4.5 ps at SS, hold +11.8 ps at FF | setup +5.5 ps at SS, hold +13.1 ps at FF | r22 / r24 / r27 (own check) |
 | abstract and pin table against release 1.0 | equal below line 1 | equal | equal, 15 of 15 items (own func budgets) | pin table equal but the north offsets, each lane over its column (24 items) | r19, r20 / r24 / r27 (own check) |
 | hand-off views as the chip reads them | | 62 items pass | 62 items pass | 62 items pass | r19, r20 / r24 / r27 (own check) |
-| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | 0 violations, 124 of 153 DRC windows in clean draws | 0 violations | r19, r20 / r24, r25 / r27 |
+| DRC, LVS, routing | clean | 0 violations (the kit has no antenna rules) | 0 violations, 124 of 153 DRC windows in clean draws | 0 violations, 125 of 128 DRC windows in clean draws | r19, r20 / r24, r25 / r27, r28 |
 | cells after synthesis (about 30,000 at 16 lanes) | <= 60,000 | 30,302 (the layout holds 1.0's cells and 7 more) | 31,245 | 30,302 (the 1.1 netlist) | r19, r20 / r24 / r27 |
 | power at TT, bench workload | | 87.5 mW (SRAMs 58.9 mW) | 96.9 mW (SRAMs 64.3 mW) | 87.4 mW (SRAMs 58.9 mW) | r19, r20 / r24 / r27 |
 | line and branch coverage, mutants and control mutants caught | | 100%, 29 of 30 and 19 of 20 (second draw 30 of 30 and 18 of 20) | 100%, 29 of 30 and 19 of 20 | 100%, 29 of 30 and 19 of 20 | r19, r21 / r24 / r27 |
@@ -75,15 +76,15 @@ is typical only and is used at every corner with a 10% derate.
 
 Closed:
 
-- Releases 1.0 (commit 3cc5957, run r17), 1.1 (bbf34ed, r19 and r20) and
-  1.2 (7ce06be, r24 and r25), each signed off by `make signoff` from a clean
+- Releases 1.0 (commit 3cc5957, run r17), 1.1 (bbf34ed, r19 and r20),
+  1.2 (7ce06be, r24 and r25) and 1.3 (a48f1d9, r27 and r28), each signed off by `make signoff` from a clean
   checkout, with its views committed and held to their rebuild
   ([doc/release_notes.rst](doc/release_notes.rst)).
-- Release 1.3 in development run r27: SIGNOFF PASS of `mdp_slice_compact`
-  (31 checks), every own check on the compact layout, the routed netlist
-  proved equal to the RTL, views committed in `compact/views/`, review
-  findings K1 to K4 closed, and the 1.0, 1.1 and fast layouts rebuilt byte
-  for byte.
+- Release 1.3: SIGNOFF PASS of `mdp_slice_compact` (32 checks, record
+  held), every own check on the compact layout, the routed netlist proved
+  equal to the RTL, views committed in `compact/views/`, review findings K1
+  to K4 closed, and the 1.0, 1.1 and fast layouts rebuilt byte for byte
+  (r28).
 - RTL and outline frozen at 6a9bfa3 (`rtl/` held by the lock). Register 3
   of release 1.1 is the one RTL change since, the patch `eco/rtl.patch`.
 - Eleven bench runs on the 1.1 copy (ten on 1.0) with every line and branch
@@ -96,8 +97,6 @@ Closed:
 
 Open, and weaknesses that the checks pass with little margin:
 
-- Release 1.3's clean-checkout `make signoff` is recorded after the release
-  commit, as for 1.2.
 - Compact flat pair on the router's timer: setup inside the pair reads
   +5.5 ps at SS, 19.5 ps below the slice alone, because that timer adds a
   term for adder inputs that switch together on two arcs of the pair only.
@@ -110,8 +109,9 @@ Open, and weaknesses that the checks pass with little margin:
 - The SRAM views are typical only, so the SRAM figures are estimates.
 - DRC samples 36 of the 153 windows a run. Clean draws covered 120 windows
   of the ECO layout (r22) and 124 of the fast layout (r25), and coverage of
-  the 1.0 draws was not measured. The compact die has 128 windows; five
-  clean draws covered 95 (r27), and more follow in r28. LVS traces metal to pins, because the kit
+  the 1.0 draws was not measured. The compact die has 128 windows; 25 clean
+  draws covered 125 (r28), and three windows that lie over SRAMs and halos,
+  which the deck draws rarely, were in no draw. LVS traces metal to pins, because the kit
   has no LVS deck.
 - Flat pairs on the router's timer: setup inside the pair reads 21 ps below
   the slice alone on the fast grade (+4.5 ps at SS, where OpenSTA gives
