@@ -103,10 +103,12 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv))
 ECO_SRC_STAMP := $(ECO_DIR)/src.sha256
 
+# The three lines of make ci hash the sources at the same moment, so each
+# writes a file of its own and renames it over the stamp.
 $(ECO_SRC_STAMP): eco-src-hash
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_SRC)/applied: $(ECO_SRC_STAMP)
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
