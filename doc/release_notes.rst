@@ -116,6 +116,12 @@ After the release, on main only (a48f1d9 unchanged):
   notes and r27 say so.
 - Runs r28 and the DRC draws are recorded, and the README carries r28's
   figures.
+- ``make ci`` stopped once in the compact line on b5a0a36: its three lines
+  hashed the release 1.1 sources at the same moment, and one renamed the
+  other's temporary file away. Each now writes a file of its own (3a743fe).
+  ``make signoff`` runs its steps one after another and was not affected.
+  CI then passed in 589 s from a clean clone of 3a743fe with an empty HOME,
+  the machine otherwise idle.
 
 Known limits of release 1.3:
 

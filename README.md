@@ -152,8 +152,8 @@ equal to the RTL, runs the early sign-off on the placed design, and holds
 the placement to the floorplan and scan targets. The fast grade and the
 compact derivative run in a second and a third line, each with its lock,
 design, bench, placement, equivalence of the placed netlist, early run and
-floorplan check. It took 594 s from a clean clone of f70b8cc with the
-machine otherwise idle, before the third line was added.
+floorplan check. It took 589 s from a clean clone of 3a743fe with an empty
+HOME and the machine otherwise idle.
 
 | target | what it does |
 |---|---|
