@@ -282,7 +282,7 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - ``r26_compact_trial.rst``
    * - r27
      - dd6dd17
-     - compact derivative: sign-off with ``--record`` (SIGNOFF PASS, 31 checks, faults 11 of 11), eqcheck of the routed netlist, every own check; DRC draws of seeds 2 to 5 clean
+     - compact derivative: sign-off with ``--record`` (SIGNOFF PASS, 31 checks, faults 11 of 11), equivalence of the routed netlist, every own check; DRC draws of seeds 2 to 5 clean
      - +37.0 (sign-off)
      - 0
      - +12.5 (sign-off)

@@ -83,9 +83,9 @@ constraints (``report_checks -path_delay min`` to the SRAM input pins):
 time.
 
 The RTL check leaves the same 241 dot-product compare points to 20,000
-random cycles as release 1.1, since the netlist is 1.1's. eqcheck proved the
-routed compact netlist equal to the RTL in 20 s (``make
-compact-equiv-final``).
+random cycles as release 1.1, since the netlist is 1.1's. The flow's
+equivalence check proved the routed compact netlist equal to the RTL in
+20 s (``make compact-equiv-final``).
 
 Own checks
 ----------
