@@ -88,8 +88,8 @@ Closed:
 - RTL and outline frozen at 6a9bfa3 (`rtl/` held by the lock). Register 3
   of release 1.1 is the one RTL change since, the patch `eco/rtl.patch`.
 - Eleven bench runs on the 1.1 copy (ten on 1.0) with every line and branch
-  covered, and review findings R1 to R14, C1 to C5 and S1 to S8, each closed
-  by a test or run ([doc/design_review.rst](doc/design_review.rst)).
+  covered, and review findings R1 to R14, C1 to C5, S1 to S8 and K1 to K4,
+  each closed by a test or run ([doc/design_review.rst](doc/design_review.rst)).
 - Every sign-off check in both modes at SS, TT and FF on the ECO and fast
   layouts, with frozen checks, planted faults and every own check
   ([doc/checks.rst](doc/checks.rst)), and integration notes for both grades
