@@ -90,10 +90,10 @@ Closed:
 - Eleven bench runs on the 1.1 copy (ten on 1.0) with every line and branch
   covered, and review findings R1 to R14, C1 to C5, S1 to S8 and K1 to K4,
   each closed by a test or run ([doc/design_review.rst](doc/design_review.rst)).
-- Every sign-off check in both modes at SS, TT and FF on the ECO and fast
-  layouts, with frozen checks, planted faults and every own check
-  ([doc/checks.rst](doc/checks.rst)), and integration notes for both grades
-  ([doc/integration.rst](doc/integration.rst)).
+- Every sign-off check in both modes at SS, TT and FF on the ECO, fast and
+  compact layouts, with frozen checks, planted faults and every own check
+  ([doc/checks.rst](doc/checks.rst)), and integration notes for the three
+  macros ([doc/integration.rst](doc/integration.rst)).
 
 Open, and weaknesses that the checks pass with little margin:
 
