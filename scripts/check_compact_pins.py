@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import importlib.util
 import os
 import re
 import sys
@@ -17,29 +16,16 @@ SIDES = ["west", "east"]
 SHAPE_TOLERANCE = 0.0011
 
 
-def load(name):
-    specification = importlib.util.spec_from_file_location(
-        name, os.path.join(os.path.dirname(os.path.abspath(__file__)), f"{name}.py"))
-    module = importlib.util.module_from_spec(specification)
-    specification.loader.exec_module(module)
-    return module
-
-
 # The drop-in check brings its own copies of the view and handoff readers, and
 # those are used here too, so that one Unreadable class covers every reader.
-check_drop_in = load("check_drop_in")
+# Its result() prints the lines of both checks and counts their failures.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_drop_in
+
 check_handoff = check_drop_in.check_handoff
 Unreadable = check_drop_in.Unreadable
 shown = check_drop_in.shown
-
-failures = 0
-
-
-def result(ok, text):
-    global failures
-    print(f"{'PASS' if ok else 'FAIL'} {text}")
-    if not ok:
-        failures += 1
+result = check_drop_in.result
 
 
 def number(row, column):
@@ -256,8 +242,8 @@ def main():
         if built:
             attempt("LEF pins", check_shapes, macro, built[1])
 
-    print("FAIL" if failures else "PASS")
-    return 1 if failures else 0
+    print("FAIL" if check_drop_in.failures else "PASS")
+    return 1 if check_drop_in.failures else 0
 
 
 if __name__ == "__main__":
