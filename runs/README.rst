@@ -300,3 +300,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,631
      - ``r28_release_1_3.rst``
+   * - r29
+     - 3a743fe
+     - ``make ci`` with three lines from a clean clone: stopped on b5a0a36 (the lines raced on the release 1.1 source stamp), passed in 589 s after the fix
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r29_ci_three_lines.rst``
