@@ -122,6 +122,10 @@ After the release, on main only (a48f1d9 unchanged):
   ``make signoff`` runs its steps one after another and was not affected.
   CI then passed in 589 s from a clean clone of 3a743fe with an empty HOME,
   the machine otherwise idle.
+- The compact pin check prints through the drop-in check's ``result()``
+  instead of a copy of its own (2b88deb). Its output is unchanged on the
+  compact views and on 22 damaged inputs, and the compact configuration's
+  faults, run again alone, were caught 11 of 11.
 
 Known limits of release 1.3:
 
