@@ -13,10 +13,14 @@ CHECK_CHAINS := $(CHECK_INPUT_DIR)/reports/3_scan_chains.txt
 # A speed grade names the folder of its own func.sdc and abutment.sdc.
 CHECK_SDC_DIR := constraints
 
+# The clock check reads a clock pin on no net (STA-9701) and fails it in its
+# own words: a register's as a sink without arrival, a spare flop's as one
+# that floats.
+CHECK_CLOCK_RUN := laypnr --no-guess --allow STA-9701 -threads $(CHECK_THREADS) -exit
+
 # The netlist checks read no LEF, so fill, decap and tap cells become empty
 # boxes (STA-0198). The scripts themselves count every other cell that has no
 # timing view as a fault.
-CHECK_RUN := laypnr --no-guess -threads $(CHECK_THREADS) -exit
 CHECK_NETLIST_RUN := laypnr --no-guess --allow STA-0198 -threads $(CHECK_THREADS) -exit
 
 # The layout writes these beside its database.
@@ -39,7 +43,7 @@ endef
 # CLOCK TREE
 check-clock: $(CHECK_DEF) $(CHECK_SPEF)
 	$(call run_check,clock,DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC_DIR)/func.sdc \
-	  $(CHECK_RUN) scripts/check_clock.tcl)
+	  $(CHECK_CLOCK_RUN) scripts/check_clock.tcl)
 
 # THRESHOLD SHARE
 check-vt: $(CHECK_NETLIST)
