@@ -1,5 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+source $root/spare/settings.tcl
 set_thread_count $thread_count
 
 # LIMITS
@@ -53,11 +54,32 @@ result [expr {$bare eq "" && $partial == 0}] \
 # Registers behind clock gates are sinks of their own, and the gates are not.
 # Each SRAM counts with both clock pins.
 set sinks {}
+set spare_tied 0
+set spare_faults {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $sram_master || [get_property $cell is_clock_gate]} continue
+  # Spare flops have their clock held low by a tie cell and stay out of the
+  # tree, so they are counted apart. A spare that floats or hangs on any
+  # other net fails.
+  if {[string match "$spare_prefix*" [get_full_name $cell]]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      lappend spare_faults "[get_full_name $pin] floats"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || ![string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      lappend spare_faults "[get_full_name $pin] is on [get_full_name $net], not a tie-low net"
+      continue
+    }
+    incr spare_tied
+    continue
+  }
   lappend sinks $pin
 }
+result [expr {$spare_faults eq ""}] \
+  "spare flops: $spare_tied clock pins held low by tie cells and left out of the sinks, [llength $spare_faults] others [lrange $spare_faults 0 1]"
 set register_count [llength $sinks]
 set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
 foreach sram $srams {

@@ -1,5 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
+source $root/spare/settings.tcl
 
 # TOLERANCES
 # Repair buffers come on top of the sized cells after the floorplan.
@@ -240,14 +241,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   lappend lengths $length
 }
+# Spare flops stay off the chains until a change joins one, so they are
+# counted apart, and one found on a chain is a fault.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp $scan_flop_regex [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![regexp $scan_flop_regex [[$inst getMaster] getName]]} continue
+  if {[string match "$spare_prefix*" [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $visited [$inst getName]]} { lappend chain_faults "spare flop [$inst getName] on a chain" }
+  } else {
+    incr scan_flops
+  }
 }
 set shortest [expr {$lengths eq "" ? 0 : [tcl::mathfunc::min {*}$lengths]}]
 set longest [expr {$lengths eq "" ? 0 : [tcl::mathfunc::max {*}$lengths]}]
 result [expr {[llength $lengths] == $scan_chain_count && $chain_faults eq "" && $longest - $shortest <= 1 && [dict size $visited] == $scan_flops}] \
-  "[llength $lengths] scan chains of $shortest to $longest flops, [dict size $visited] of $scan_flops scan flops [join [lrange $chain_faults 0 2] {; }]"
+  "[llength $lengths] scan chains of $shortest to $longest flops, [dict size $visited] of $scan_flops scan flops, $spare_flops spare flops off the chains [join [lrange $chain_faults 0 2] {; }]"
 
 puts [expr {$failures ? "FAIL: $failures checks failed" : "PASS"}]
 exit [expr {$failures ? 1 : 0}]

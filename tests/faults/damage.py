@@ -155,12 +155,34 @@ def drop_port_net(text):
     return text[:start] + text[end + len("*END"):].lstrip("\n")
 
 
+# A scan flop of the issue logic is renamed into the spare prefix, in a DEF
+# or its SPEF, which escapes the dot and the dollar
+def rename_into_spare(text):
+    return re.sub(r"\bu_issue(\\?\.)north_valid\b", r"spare_issue\1north_valid", text)
+
+
+# The clock pin of island cfg0's spare flop is left on no net, in a DEF or
+# in its SPEF, where the pin's connection, capacitance and resistor go
+def float_spare_clock(text):
+    found = re.search(r"^\*(\d+) spare_cfg0_sdff_0$", text, re.M)
+    if found is None:
+        return text.replace("( spare_cfg0_sdff_0 CLK ) ", "", 1)
+    return re.sub(rf"^.*\*{found.group(1)}:CLK\b.*\n", "", text, flags=re.M)
+
+
+# The cells of island col32 move 30 um to the west
+def move_island(text):
+    return re.sub(r"(- spare_col32_\w+ \S+ \+ \w+ \( )(\d+)",
+                  lambda cell: f"{cell.group(1)}{int(cell.group(2)) - 30000}", text)
+
+
 def main():
     damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin,
                "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold,
                "move_lef_pin": move_lef_pin, "move_table_pin": move_table_pin, "release_budget": release_budget,
                "drop_port_net": drop_port_net, "move_west_table_pin": move_west_table_pin,
-               "north_pin_out_of_column": north_pin_out_of_column}
+               "north_pin_out_of_column": north_pin_out_of_column, "rename_into_spare": rename_into_spare,
+               "float_spare_clock": float_spare_clock, "move_island": move_island}
     if len(sys.argv) != 3 or sys.argv[1] not in damages:
         sys.exit(f"usage: damage.py {'|'.join(damages)} FILE")
     kind, path = sys.argv[1:]
