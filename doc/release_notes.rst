@@ -132,13 +132,17 @@ Known limits of release 1.3:
 - The flat pair of two compact slices reads setup inside the pair 19.5 ps
   below the slice alone on the router's timer, which adds a term for adder
   inputs that switch together on two arcs of the pair only; OpenSTA reads
-  the pair and the slice alike (+28.9 ps at SS).
+  the pair and the slice alike (+28.9 ps at SS). Hold inside the pair equals
+  the slice alone.
 - The VDD drop peaks at the westmost SRAM, which the packed row moved off
   its nearest VDD strap; it is 61% of the 3% budget.
 - The DRC deck checks 36 of the compact die's 128 windows a run. 25 clean
   draws covered 125; windows (0, 0), (12, 0) and (15, 1), over SRAMs and
   halos, were in no draw (r28).
 - The SRAM figures rest on the typical-only SRAM view and are estimates.
+- The sign-off command's RTL check leaves 241 dot-product registers to
+  20,000 random cycles, as on the ECO. The flow's equivalence check proves
+  the routed netlist equal to the RTL.
 
 Release 1.2
 -----------
@@ -254,11 +258,13 @@ Known limits
 
 * The SRAM views are typical only, so every SRAM figure is an estimate.
 * The router's timer reads setup inside a flat pair of fast slices 21 ps
-  below the slice alone; OpenSTA gives the pair the slice's delays on the
-  worst path, and the check passes.
-* The sign-off command's RTL check leaves 1,331 compare points of the fast
-  netlist to random runs; the flow's equivalence check proves the routed
-  netlist equal to the RTL.
+  below the slice alone (+4.5 ps at SS); OpenSTA gives the pair the slice's
+  delays on the worst path (+44.4 ps), and the check passes.
+* The sign-off command's RTL check leaves 1,331 of 22,147 compare points of
+  the fast netlist, E3 product registers among them, to random runs; the
+  flow's equivalence check proves the routed netlist equal to the RTL.
+* The 789 hold buffers of the accumulators stay in the SRAM channels, a
+  reading of the plan's channel rule that keeps their nets short.
 * DRC is sampled. Nine clean draws on the fast layout covered 124 of the
   153 windows together (runs r24 and r25), and 29 windows were in no draw.
 * No EM, dynamic IR, SI or ATPG, as for the standard grade.
@@ -318,7 +324,10 @@ configuration (``signoff/mdp_slice_eco.toml``, same locked limits) with a
 frozen table on the 1.0 layout and goals on the ECO's counts, and its own
 views in ``eco/views/``. ``doc/images/mdp_slice_eco.png`` shows the layout
 with each new cell framed, and ``doc/images/mdp_slice_eco_close.png`` is a
-close-up (``make eco-picture``).
+close-up (``make eco-picture``). ``make eco-layers`` lists the nets and
+layers whose wiring the ECO changed. Synthesis of the patched RTL gives
+30,302 cells, while the ECO layout holds release 1.0's cells and the seven
+new ones.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +397,8 @@ Those of release 1.0 below hold for 1.1 too. In addition:
   windows, that window among them, all clean (run r22). The windows were
   read from each draw's clips by ``scripts/drc_windows.py``, and 33 were in
   no draw.
+* The sign-off command's RTL check leaves 241 dot-product registers of the
+  ECO netlist to 20,000 random cycles (1.0: 242).
 * No flat timing of abutted 1.1 netlists at the release, where the
   abutment check used the 1.1 models. The flat check came after the
   release (below).
@@ -402,6 +413,7 @@ add the following:
   r22). Every corner passes, with setup +18.7 ps at SS and hold +13.0 ps at
   FF on the router's timer. Setup inside the pair reads 6.6 ps worse at SS
   than the slice alone, on adder paths, and hold equals the slice alone.
+  The cause of the setup gap was not found.
 * A mended repair round in the ECO stage, which had never opened on this
   change (r19).
 * A second mutant draw on the 1.1 bench (r21), which caught 30 of 30
@@ -524,6 +536,9 @@ Known limits
   of ``make ci`` proves the placed netlist equal to the RTL.
 * Global route leaves two gcell edges over an SRAM one track over the
   router's derated capacity; detailed routing is clean.
+* The router's timer reads two adder cells about 13 ps slower than OpenROAD
+  when a case analysis is set. The flow sets none, and the sign-off command
+  times with OpenROAD (Tools, Known differences).
 * The lane count is sixteen and is not a parameter.
 
 Not run
