@@ -45,10 +45,12 @@ signoff-1.0:
 # full at the release bars, and the project's own checks run on the ECO
 # layout and its views. The 1.0 views are held to their own rebuild as well.
 # The fast grade and then the compact derivative are built and signed off in
-# full (signoff-fast and signoff-compact, in grades.mk).
+# full (signoff-fast and signoff-compact, in grades.mk), and last the spare
+# base of release 1.4 on the ECO layout (signoff-spare).
 signoff:
 	@failed=""; \
-	for step in eco-start eco-signoff-full eco-project-checks eco-layers signoff-1.0-views signoff-fast signoff-compact; do \
+	for step in eco-start eco-signoff-full eco-project-checks eco-layers signoff-1.0-views signoff-fast signoff-compact \
+	    signoff-spare; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -70,9 +72,12 @@ update-views: handoff
 # Function on the RTL, the flow through placement, equivalence of the placed
 # netlist, the constraints on the placed design, and the floorplan targets.
 # The three grades run side by side, each in order, once the patched copies
-# that they read are in place.
+# that they read are in place. The standard line goes on to the spare base,
+# which starts from the routed 1.0 and 1.1 layouts that only it builds: the
+# spare stage, the island tables, the reference mapping, the own checks of
+# the base and its abstract and pin table against release 1.1.
 CI_STANDARD := signoff-function signoff-mutants eco-signoff-function eco-signoff-mutants place equiv-place signoff-early \
-  check-floorplan
+  check-floorplan spare-layout spare-islands check-spare-mapping spare-own-checks check-spare-views
 CI_FAST := fast-signoff-function fast-signoff-mutants fast-place fast-equiv-place fast-signoff-early fast-check-floorplan
 CI_COMPACT := compact-signoff-function compact-signoff-mutants compact-place compact-equiv-place compact-signoff-early \
   compact-check-floorplan

@@ -117,6 +117,14 @@ command = "make spare-check-ports"
 says = "w_fill_data[0] reaches no flop"
 needs = ["build/spare/layout/6_final.v", "build/spare/layout/reports/3_scan_chains.txt"]
 
+# The flat pair of two slices loses the parasitics of one link net.
+[[fault]]
+name = "spare_flat_abutment_net_removed"
+build = "python3 tests/faults/damage.py drop_port_net build/spare/layout/6_final.spef"
+command = "make spare-check-flat-abutment"
+says = "loaded nets without parasitics"
+needs = ["build/spare/layout/6_final.v", "build/spare/layout/6_final.spef"]
+
 [[fault]]
 name = "spare_late_setup_arc"
 build = "python3 tests/faults/damage.py late_setup build/spare/views/mdp_slice_ss.lib"
