@@ -470,3 +470,69 @@ The other nine faults are the fast grade's, planted in the derivative's
 files. The floorplan check holds placement to the derivative's planned
 61.7%, -1.5 to +4 points; with a planned figure of 55% it fails on the same
 placement (r27). The figures on the compact layout are in run r27.
+
+Spare-cell base
+---------------
+
+The base of release 1.4 runs the release 1.1 rules on its own folders: each
+``spare-`` check target calls its ``eco-`` twin with ``build/spare`` in
+place of ``build/eco``, and ``make spare-project-checks`` runs them all with
+the checks below. Two shared checks learned about spares, and three checks
+are the base's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - check
+     - what it holds
+     - result
+     - seen to fail on
+   * - ``check-clock``
+     - as before, and every clock pin of a flop named ``spare_*`` must sit
+       on a net driven by a tie-low cell; those pins are left out of the
+       sinks and counted
+     - 40 spare clock pins held low, the rest as release 1.1
+     - the base with ``spare_cfg0_sdff_0/CLK`` cut off its tie net
+       (floats), and with the clocked flop ``u_issue.north_valid`` renamed
+       into the prefix (not a tie-low net)
+   * - ``check-floorplan``
+     - as before, and scan flops named ``spare_*`` are counted apart from
+       the chains and must be on none
+     - 1.0's placement, 0 spare flops
+     - 1.0's placement with ``u_issue.north_valid`` renamed into the prefix
+       (a spare flop on a chain)
+   * - ``spare-islands``
+     - every island of the plan holds the first island's mix, every spare
+       input is on a tie net of its own island, no spare output drives a
+       net, and every cell of the design has an island within 20 um
+       (Manhattan, from the middle of the cell to the island's placed
+       point); writes the island table and the spare list
+     - 40 islands, worst reach 18.9 um
+     - the base with island ``col32`` moved 30 um west (reach 27.5 um)
+   * - ``check-spare-mapping``
+     - release 1.1's change mapped onto one island equals the change for
+       all 512 values of its eight inputs and the stored bit, within the
+       island mix
+     - 512 cases, 0 differ; 12 of 15 logic cells
+     - the mapping with the flop's NAND2 made a NOR2 (256 cases differ,
+       and four NOR2 cells), and with the flop fed the wrong polarity
+   * - ``check-spare-views``
+     - the base's abstract and pin table equal release 1.1's committed
+       ones line for line below the generated-by line
+     - equal
+     - a LEF with one east pin moved
+   * - ``spare-layers``
+     - the nets and layers whose wiring the spare stage changed, against
+       the 1.1 DEF
+     - 80 tie nets and 47 routed 1.1 nets
+     - (a report; the frozen check and the goals judge the counts)
+
+The other own checks (clock tree, thresholds, port structure, scan shift
+through the sixteen chains of 1.1's chain table, Liberty arcs, abutment by
+models and flat, views as the chip reads them, the reset X check and the
+model test) run unchanged on the base. The checks above (but the layer
+report) and the clock, threshold, port, scan, Liberty arc, abutment, flat
+abutment and hand-off checks have planted faults in
+``signoff/mdp_slice-spare.toml``; the reset X and model checks have theirs
+in the release 1.0 configuration. The figures are those of run r30.

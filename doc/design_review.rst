@@ -4,8 +4,9 @@ Design review
 The plan was reviewed by reading and arithmetic against the requirements,
 once before design work (R1 to R11), once more after the layout was signed
 off (R12 to R14), once for the release 1.1 change (C1 to C5), once for
-the 1.1875 GHz speed grade (S1 to S8) and once for the compact derivative
-(K1 to K4), each before that work was done. Each
+the 1.1875 GHz speed grade (S1 to S8), once for the compact derivative
+(K1 to K4) and once for the spare-cell base (B1 to B4), each before that
+work was done. Each
 finding below was shown with a failing case. The first review's fixes went
 into the plan before the RTL was written; the second review's went into the
 specification, the reference model and the testbench, and the RTL needed
@@ -330,3 +331,53 @@ settings. The last column names the testbench run
        unit's width and east pin positions.
      - The pin check of the compact table against release 1.0's (``make
        check-compact-views``) and the integration notes
+   * - B1
+     - Release 1.1's change (a scan flop, AND4, INV, OA221, INV, OR2 and
+       AO31) mapped onto the first island mix (9 logic cells) needs 11 or
+       more: the write strobe 3, the next state with reset 4 since the
+       ``QN``-only flop stores the inverse, the pairing OR 2 and the read
+       value at least 2.
+     - high
+     - The specification maps the change gate by gate, and the island holds
+       3 each of NAND2, NOR2 and INV, AOI22, OAI22, AOI21, OAI21, XOR2, a
+       buffer, the scan flop and two ties (18 cells). The mapping takes 12
+       of the 15 logic cells.
+     - ``make check-spare-mapping`` (512 cases against release 1.1's gates,
+       and the island mix); the metal-only change of a later release
+   * - B2
+     - The floorplan check reads the placement, which for a base without a
+       placement stage is 1.0's (55.3%, no spares). On the final DEF it
+       counts every cell, 58.2% with the spares against a 57% ceiling, and
+       it requires every scan flop on a chain, so 40 tied spare flops would
+       fail it.
+     - high
+     - The utilization window stays on the placement, and the base reports
+       its final utilization against 1.1's 57.6%. The scan part counts spare
+       flops apart from the chains, prints them, and fails one found on a
+       chain.
+     - ``make check-floorplan`` on the placement in CI and in
+       ``make spare-project-checks``, with a planted spare flop on a chain;
+       the final utilization in the release 1.4 run record
+   * - B3
+     - The clock check takes its sinks from every register clock pin, so
+       the spare flops' clock pins on a tie-low net have no arrival and
+       "clock reaches every sink" fails with 40 sinks.
+     - medium
+     - The check leaves out clock pins of the spare prefix on a tie-low net
+       and prints how many, and fails a spare flop whose clock floats or
+       hangs on another net.
+     - ``make spare-check-clock`` on the base, with planted faults for a
+       floating spare clock and a clocked flop renamed into the prefix
+   * - B4
+     - One island in a 15.1 x 28 um channel leaves cells 21.6 um away, the
+       fill port buffers stand 32 um from the nearest channel island, and an
+       island moved to room with no bound loses its reach unchecked. The two
+       1.14 um gaps between SRAM pairs hold 55 and 99 repair buffers up to
+       25 um from any channel island.
+     - medium
+     - Two islands in each channel, one at each fill port strip and one in
+       each gap between pairs (40 in all). The island table gives each
+       island's reach as placed, and its generator fails any cell more than
+       20 um from an island.
+     - ``make spare-islands`` on the base, with a planted island moved 30 um;
+       the island table in the release 1.4 run record

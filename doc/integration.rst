@@ -861,6 +861,58 @@ x = 11.826 um, past its east edge; in the standard layout that SRAM sat
 under a strap. Power, current and drop come from sign-off run r27; the SRAM
 figures rest on the typical-only view and are estimates.
 
+Spare-cell base
+---------------
+
+Release 1.4 is release 1.1's layout with 40 islands of spare cells in its
+free sites (specification, Spare-cell base). It is a drop-in for the
+standard grade: its abstract and pin table equal release 1.1's line for
+line below the generated-by line (``make check-spare-views``), every 1.1
+cell keeps its place, and the clock tree, the chain table and the port
+timing above stand as they are. What the chip takes again:
+
+* the Liberty models in ``spare/views/`` (SS, TT, FF), written again from the
+  base. The spares add leakage and nothing else, and the check of their port
+  arcs against the flat base passes at every corner;
+* the netlist, the SPEF and the GDS from ``make spare-handoff``;
+* the island table and the spare list in ``spare/views/``.
+
+The island table, ``mdp_slice_islands.csv``, gives each island's name and
+region, its planned and placed point (the middle of its gates and ties),
+the move between them, its cell count, the outline of its gates, its flop's
+distance from the placed point, and its reach, the farthest routed distance
+from a cell of the design that has this island as its nearest. The spare
+list, ``mdp_slice_spares.csv``, gives every spare's name, island, cell,
+place, orientation and the tie net on its inputs. ``make spare-islands``
+writes both from the routed DEF and fails if an island misses a cell or a
+tie, or if any cell of the design is more than 20 um from an island.
+
+A metal-only change from the spares:
+
+* Choose the island nearest the cells that the change touches; the table's
+  reach bounds the wire to it. An island's cells can be combined with a
+  neighbour's.
+* Free each spare input that the change uses by cutting its branch of the
+  island's tie net, and connect it to the design net. Inputs that the change
+  leaves unused stay on their tie.
+* Put a gate in front of the loads of a 1.1 net by moving those loads onto
+  the gate's output in metal, as release 1.1 did with ``_08092_`` and
+  ``_21270_``.
+* Clock a spare flop from the nearest leaf net of the ungated tree
+  (``clknet_leaf_*``, driven by a tree buffer with no clock gate above it),
+  as release 1.1 clocked its flop. Connect ``SE`` to the scan enable net of
+  the chain that it joins, and splice ``SI`` and ``QN`` into that chain at
+  the link that the flop lengthens least, among the chains one flop shorter
+  than the longest. The chain table then changes, and the patterns of that
+  chain must be generated again.
+* Route the changed nets only, and read the change's frozen check against
+  the release 1.4 DEF with the base layers kept.
+
+A metal-only change must not touch the base layers: the cells, their places
+and orientations, the fill and decap cells and the taps, and every layer of
+a cell up to its own M1 shapes. It may change routed wires and vias on M1 to
+M7. The M8 and M9 grid is the chip's.
+
 Hand-off views
 --------------
 

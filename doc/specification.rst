@@ -570,3 +570,176 @@ layers and order, spread over the narrower columns (38.37 um each): about
 grid keeps every pitch, so each net has 14 M7 straps instead of 15 for the
 same current. Hold buffers stay out of the SRAM channels unless they serve
 an SRAM input or a cell of that channel, as in the fast grade.
+
+Spare-cell base
+---------------
+
+Once the chip's base-layer masks are made, a change to the slice can only be
+made in metal, and only from cells that are already in the base. Release
+1.4 is the standard grade's base for the next tape-out: release 1.1's routed
+layout with islands of spare cells in its free sites. Every 1.1 cell keeps
+its place, size and connections, the clock tree is not touched, and the
+function is release 1.1's. The base is the variant ``mdp_slice-spare`` of
+the standard macro, with its outline, pins, abstract and limits.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+Each island holds the same 18 cells, all of regular threshold, on adjacent
+sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs held by
+   * - two-input NAND, two-input NOR, inverter
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 3 each
+     - tie-high, tie-low, tie-high
+   * - AOI22, OAI22, AOI21, OAI21
+     - ``AOI22x1``, ``OAI22x1``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - tie-high, tie-low, tie-high, tie-low
+   * - two-input XOR
+     - ``XOR2x1``
+     - 1
+     - tie-high
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - tie-low
+   * - scan flop, the kind the scan swap uses
+     - ``SDFHx1``
+     - 1
+     - tie-low (``CLK``, ``D``, ``SE``, ``SI``)
+   * - tie-high, tie-low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     -
+
+Every spare input is held through the island's own tie cells, never
+straight to a rail, so that every output stands at a fixed level and a
+change frees an input by cutting metal only. Each tie drives 18 inputs.
+Outputs are left open. The flop's clock is held low, so it adds no sink to
+the clock tree and its ``QN`` stays at a fixed level. The cells of an island
+take 6.966 um of row (1.88 um2), and the 40 islands 75.2 um2, 0.57% of the
+core. Spare cells are named ``spare_<island>_<kind>_<n>`` (for example
+``spare_col21_nand2_0``), and the tie nets ``spare_<island>_tie_high`` and
+``spare_<island>_tie_low``.
+
+Reference change
+~~~~~~~~~~~~~~~~
+
+An island is sized by the change that it must take on its own. The
+reference is release 1.1's: a scan flop and six gates in the configuration
+and issue logic. Mapped onto one island it takes 12 of the 15 logic cells,
+the flop and both ties, and leaves the OAI22, the OAI21 and the buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.1
+     - island cells
+   * - AND4, write strobe
+     - two NAND2 (select, address) and a NOR2
+   * - INV, inverse strobe
+     - an inverter
+   * - OA221, next state with reset
+     - AOI22 (hold or write data, inverted), an inverter, and a NAND2 with
+       the reset term, which gives the inverse of the next state
+   * - scan flop with ``QN`` and the INV behind it
+     - the spare flop alone: it stores the inverse of the next state, so
+       ``QN`` gives the bit itself
+   * - OR2, pairing gate
+     - a NOR2 and an inverter
+   * - AO31, read value
+     - the XOR2 as an inverter of the address NAND2 (one input on the
+       tie-high), AOI21, and a NOR2 as an inverter (one input on the tie-low)
+
+The mapping is written as a netlist in ``spare/reference_change.txt``, and
+``make check-spare-mapping`` evaluates it against release 1.1's gates for
+every value of the eight inputs and of the stored bit (512 cases), and
+counts its cells against the island mix. The flop of a change is clocked
+from the nearest leaf of the ungated tree and joins a scan chain, as release
+1.1's flop did.
+
+Island plan
+~~~~~~~~~~~
+
+The islands follow the data flow. Each region is divided into equal cells
+and an island is planned at the middle of each, so the farthest point of a
+region lies half a cell's width plus half its height from an island:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - islands
+     - farthest point (um)
+   * - configuration, queue and issue strip at the west
+     - 8.0 x 52.2
+     - 3 down
+     - 12.7
+   * - logic region of each column (column 0 less the strip)
+     - 40.5 x 52.2 (32.5 x 52.2)
+     - 2 across, 3 down
+     - 18.8
+   * - SRAM channel between the halos
+     - 15.1 x 28.0
+     - 2, upper and lower half
+     - 14.6
+   * - gap between SRAM pairs 0 and 1, and 2 and 3
+     - 1.14 x 28.0
+     - 1
+     - 14.6
+   * - fill register column
+     - 10.8 x 28.0
+     - 1
+     - 19.4
+   * - west and east fill port strips
+     - 2.2 x 28.0
+     - 1 each
+     - 15.1
+
+That is 40 islands of 18 cells (720 cells, 2.4% of the 30,302 cells of
+synthesis). The two gaps between neighbouring SRAM pairs hold fill-bus
+repair buffers (55 and 99 in the 1.1 layout), which lie up to 25 um from the
+channel islands, so each gap has an island of its own. A region's islands
+cover their neighbours' edges too, and the island table checks the reach on
+the cells as placed: every cell of the design must have an island within
+20 um of routed (Manhattan) distance, about 5 ps of M2 to M4 wire at SS.
+
+The flop (1.35 um) is wider than a gap between pairs, and no free run of the
+west fill port strip holds it, so every island's flop goes first, to the
+nearest run of free sites that holds it clear of the SRAM halos. The flops
+of the two gap islands and of the west and east strip islands stand 12 to
+15 um from their gates; every other flop stands within 4 um. A change that
+needs a flop there takes it with that wire, or uses a neighbouring island.
+
+Spare stage
+~~~~~~~~~~~
+
+The stage reads release 1.1's routed database. It places each island's flop,
+takes fill and decap out of a window around each planned point (grown until
+its free row is 2.5 times the island's gates), places the gates at the point
+and legalizes them with every 1.1 cell locked, fixes the spares, connects
+the ties, routes only the tie nets, and fills the free sites again. The
+final stage of the 1.0 flow then writes the database, DEF, netlist and
+parasitics. The base adds 720 cells and no 1.1 cell moves, resizes or goes;
+utilization rises from 1.1's 57.6% to 58.2%. Placement itself stays 1.0's
+(55.3%), so the floorplan check still reads 1.0's placement.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin sits on a tie-low net, so the timer sees no clock
+there and the flop starts and ends no timed path. Its inputs are constants,
+and its output drives nothing. No exception is set for the spares. The
+clock check leaves out the clock pins of spare flops that a tie-low cell
+holds, and prints how many; it fails a spare flop whose clock floats or
+hangs on any other net. The floorplan check's scan part counts spare flops
+apart from the chains, and fails a spare flop found on a chain.
