@@ -210,9 +210,11 @@ eco-handoff $(ECO_VIEW_CHECKS):
 
 # The ECO moves no port, so its abstract and pin table must equal the
 # committed 1.0 views line for line below the generated-by note.
+ECO_VIEWS_BASE := views
+
 check-eco-views:
 	@+$(ECO_MAKE) -s $(ECO_VIEW_VARIABLES) $(ECO_VIEWS_DIR)/mdp_slice.lef $(ECO_VIEWS_DIR)/mdp_slice_pins.csv
-	@python3 scripts/check_eco_views.py views $(ECO_VIEWS_DIR) mdp_slice.lef mdp_slice_pins.csv \
+	@python3 scripts/check_eco_views.py $(ECO_VIEWS_BASE) $(ECO_VIEWS_DIR) mdp_slice.lef mdp_slice_pins.csv \
 	  > $(ECO_VIEWS_DIR)/check_eco_views.txt; status=$$?; cat $(ECO_VIEWS_DIR)/check_eco_views.txt; exit $$status
 
 update-eco-views: eco-handoff
@@ -300,9 +302,7 @@ check-spare-mapping:
 # The base moves no port, so its abstract and pin table must equal release
 # 1.1's line for line below the generated-by note.
 check-spare-views:
-	@+$(MAKE) --no-print-directory spare-handoff
-	@python3 scripts/check_eco_views.py $(ECO_COMMITTED_VIEWS_DIR) $(SPARE_VIEWS_DIR) mdp_slice.lef mdp_slice_pins.csv \
-	  > $(SPARE_VIEWS_DIR)/check_spare_views.txt; status=$$?; cat $(SPARE_VIEWS_DIR)/check_spare_views.txt; exit $$status
+	@+$(MAKE) --no-print-directory check-eco-views $(SPARE_AS_ECO) ECO_VIEWS_BASE=$(ECO_COMMITTED_VIEWS_DIR)
 
 # The nets and metal layers whose wiring the spare stage changed.
 spare-layers:
