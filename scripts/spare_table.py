@@ -76,7 +76,7 @@ def read_def(path):
                 match = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
                 if not match:
                     raise SystemExit(f"FAIL cannot read the component line: {line.strip()}")
-                components[words[1]] = (words[2], int(match.group(2)), int(match.group(3)), match.group(4))
+                components[words[1].replace("\\", "")] = (words[2], int(match.group(2)), int(match.group(3)), match.group(4))
             elif section == "NETS":
                 # A net's connections stand before its first '+'.
                 if words[0] == "-":
