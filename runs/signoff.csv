@@ -27,6 +27,20 @@ mdp_slice-eco,setup_slack_ns,0.031549
 mdp_slice-eco,synth_cells,30302
 mdp_slice-eco,timed_endpoints,29830
 mdp_slice-eco,wire_length_um,280517
+mdp_slice-spare,bench_cycles,4353
+mdp_slice-spare,bench_groups_per_kcycle,1000
+mdp_slice-spare,cell_area_um2,5706.36
+mdp_slice-spare,core_area_um2,13178.9
+mdp_slice-spare,die_area_um2,13478.7
+mdp_slice-spare,excepted_endpoints,0
+mdp_slice-spare,exceptions,2
+mdp_slice-spare,hold_slack_ns,0.011681
+mdp_slice-spare,period_ns,0.941
+mdp_slice-spare,power_mw,87.5498
+mdp_slice-spare,setup_slack_ns,0.03155
+mdp_slice-spare,synth_cells,30302
+mdp_slice-spare,timed_endpoints,29830
+mdp_slice-spare,wire_length_um,281061
 mdp_slice_compact,bench_cycles,4353
 mdp_slice_compact,bench_groups_per_kcycle,1000
 mdp_slice_compact,cell_area_um2,5631.04
