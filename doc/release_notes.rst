@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the standard grade's spare-cell base for the chip's next
+tape-out: release 1.1's routed layout with 40 islands of 18 spare cells in
+its free sites, signed off as the variant ``mdp_slice-spare``. A later
+change can then be made in metal alone. Every 1.1 cell keeps its place, size
+and connections, the clock tree is unchanged, the function is release
+1.1's, and the abstract and pin table equal release 1.1's line for line.
+rtl/, tb/, model/, eco/, fast/, compact/, constraints/ and every released
+view and configuration keep their text, and no shared script took a new
+setting, so the 1.0, ECO, fast and compact DEFs rebuild byte for byte.
+
+- Each island holds 3 each of NAND2, NOR2 and INV, AOI22, OAI22, AOI21,
+  OAI21, XOR2, a buffer, the scan flop ``SDFHx1`` and a tie-high and a
+  tie-low cell, all of regular threshold. Every spare input is held by the
+  island's own tie cells, outputs are open, and the flop's clock is held
+  low. Release 1.1's change maps onto 12 of an island's 15 logic cells, the
+  flop and the ties (``make check-spare-mapping``, 512 cases).
+- Islands: 3 in the configuration strip, 6 in each column's logic region,
+  2 in each SRAM channel, 1 in each of the two gaps between neighbouring
+  SRAM pairs, 1 in the fill register column and 1 in each fill port strip.
+  The gaps hold fill-bus repair buffers 25 um from the channel islands, so
+  they have islands of their own, two more than the plan's 38.
+- Every cell of the design has an island within 18.9 um (limit 20 um). The
+  largest move from a planned point is 0.8 um. The flop, 1.35 um wide, does
+  not fit the 1.14 um gaps or the west fill port strip, so the flops of the
+  gap and strip islands stand 12 to 15 um from their gates.
+- The spare stage (``flow/spare.tcl``) places each island's flop, takes
+  fill and decap out around the planned point, legalizes the gates with
+  every 1.1 cell locked, connects the ties, routes the 80 tie nets alone and
+  fills again. The router moved the wiring of 47 routed 1.1 nets beside the
+  tie nets, two clock leaf nets among them; no 1.1 cell moved.
+- The clock check leaves out spare flops held low by a tie cell and prints
+  how many, and the floorplan check counts spare flops apart from the
+  chains. No timing exception was needed.
+- The island table and the spare list are hand-off views in
+  ``spare/views/`` beside the abstract, the Liberty models and the pin
+  table, and the integration notes say how a metal-only change uses them.
+- ``make signoff`` now also builds and signs off the base (``make
+  signoff-spare`` runs it alone), and the standard line of ``make ci`` goes
+  on to the spare stage, the island tables, the mapping, the base's own
+  checks and its views against release 1.1.
+
+Run r30, the sign-off command with ``--record`` on the base (DEF sha256
+65bd46ff...), passed every check but the planted faults, one of which
+failed without its damage; after the rule fix the faults passed, 15 of 15,
+in a run of their own. Every own check passed on the base. The base is
+pictured with its islands framed in ``doc/images/mdp_slice_spare.png``
+(``make spare-picture``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spare-cell base, run r30
+     - release 1.1
+   * - setup at SS, hold at FF, ``func``
+     - +31.55 ps, +11.68 ps
+     - +31.55 ps, +11.94 ps
+   * - cells added, removed, moved, resized; nets routed again
+     - 720, 0, 0, 0; 127 (80 tie nets)
+     -
+   * - utilization final, cell area
+     - 58.2%, 5,706.4 um2
+     - 57.6%, 5,631.1 um2
+   * - static IR drop, VDD and VSS
+     - 1.25%, 1.23%
+     - 1.25%, 1.23%
+   * - power at TT, leakage at TT
+     - 87.55 mW, 1.063 mW
+     - 87.55 mW, 1.063 mW
+   * - clock insertion, skew at SS
+     - 149.4 to 211.2 ps, 61.8 ps
+     - 149.4 to 211.2 ps, 61.8 ps
+   * - worst island reach, largest move
+     - 18.9 um (limit 20 um), 0.8 um
+     -
+
+Known limits of release 1.4:
+
+- The flops of the two gap islands and of the west and east fill port
+  strip islands stand 12.3 to 14.3 um from their gates, since no free run
+  near those points holds the flop. A change that needs a flop there takes
+  the wire or a neighbouring island.
+- The router moved the wiring of 47 routed 1.1 nets beside the new tie
+  nets, two clock leaf nets among them (``make spare-layers``). Hold at FF
+  reads 0.25 ps below 1.1's on a path none of whose nets moved.
+- The island mix was sized from release 1.1's change alone, which takes 12
+  of its 15 logic cells; a larger change needs two islands.
+- The DRC deck draws 36 of the 153 windows a run; the coverage of the base's
+  draws is in the release record.
+- The SRAM figures rest on the typical-only SRAM view and are estimates.
+
 Release 1.3
 -----------
 
