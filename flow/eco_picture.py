@@ -1,6 +1,11 @@
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(__file__))
+from picture_view import open_view, show_markers  # noqa: E402
 
 # CHANGED CELLS
 # The ECO's own cells are named eco_* or are the issue-control flop.
@@ -18,24 +23,9 @@ if not boxes:
     raise SystemExit(f"no cell of the change in {def_file}")
 
 # VIEW
-view = pya.LayoutView()
-view.load_layout(gds_file, True)
-view.load_layer_props(layer_props)
-view.max_hier()
-layout = view.cellview(0).layout()
-top = view.cellview(0).cell
-
 # Metal 1 to 3 only, so that the cells and their local wiring show.
 colours = {"11/0@1": 0x606060, "19/0@1": 0x3070FF, "20/0@1": 0x30C030, "30/0@1": 0xC040C0}
-layer = view.begin_layers()
-while not layer.at_end():
-    node = layer.current().dup()
-    node.visible = node.source in colours
-    if node.visible:
-        node.fill_color = node.frame_color = colours[node.source]
-        node.dither_pattern = 2
-    view.set_layer_properties(layer, node)
-    layer.next()
+view, layout, top = open_view(gds_file, layer_props, colours)
 
 # MARKERS
 # A frame around each changed cell on a layer of its own, drawn last.
@@ -49,13 +39,7 @@ for name, master, x, y in boxes:
 xs = [box[2] for box in boxes]
 ys = [box[3] for box in boxes]
 top.shapes(marker).insert(pya.DBox(min(xs) - 3, min(ys) - 3, max(xs) + 5, max(ys) + 3))
-props = pya.LayerPropertiesNode()
-props.source = "999/0@1"
-props.frame_color = 0xFF2020
-props.fill_color = 0xFF2020
-props.dither_pattern = 1
-props.width = 3
-view.insert_layer(view.end_layers(), props)
+show_markers(view, "999/0@1", 0xFF2020, 1, 3)
 
 view.set_config("background-color", "#000000")
 view.zoom_fit()

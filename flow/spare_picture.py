@@ -1,6 +1,11 @@
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(__file__))
+from picture_view import open_view, show_markers  # noqa: E402
 
 # ISLANDS
 # Every spare cell, grouped by the island in its name.
@@ -16,25 +21,10 @@ if not islands:
     raise SystemExit(f"no spare cell in {def_file}")
 
 # VIEW
-view = pya.LayoutView()
-view.load_layout(gds_file, True)
-view.load_layer_props(layer_props)
-view.max_hier()
-layout = view.cellview(0).layout()
-top = view.cellview(0).cell
-
-# Metal 1 and the M5 to M7 straps, so that the rows, the SRAMs and the grid
+# Active, M1, M4 and M5 only, so that the rows, the SRAMs and the wiring
 # show behind the frames.
 colours = {"11/0@1": 0x505050, "19/0@1": 0x2050C0, "40/0@1": 0x404040, "50/0@1": 0x303030}
-layer = view.begin_layers()
-while not layer.at_end():
-    node = layer.current().dup()
-    node.visible = node.source in colours
-    if node.visible:
-        node.fill_color = node.frame_color = colours[node.source]
-        node.dither_pattern = 2
-    view.set_layer_properties(layer, node)
-    layer.next()
+view, layout, top = open_view(gds_file, layer_props, colours)
 
 # MARKERS
 # Each spare cell filled and each island framed, on layers of their own.
@@ -51,14 +41,8 @@ for island, members in islands.items():
         xs += [x, x + size.width()]
         ys += [y, y + size.height()]
     top.shapes(frames).insert(pya.DBox(min(xs) - 0.8, min(ys) - 0.8, max(xs) + 0.8, max(ys) + 0.8))
-for source, colour, pattern, width in (("998/0@1", 0xFFD020, 0, 1), ("999/0@1", 0xFF2020, 1, 3)):
-    props = pya.LayerPropertiesNode()
-    props.source = source
-    props.frame_color = colour
-    props.fill_color = colour
-    props.dither_pattern = pattern
-    props.width = width
-    view.insert_layer(view.end_layers(), props)
+show_markers(view, "998/0@1", 0xFFD020, 0, 1)
+show_markers(view, "999/0@1", 0xFF2020, 1, 3)
 
 view.set_config("background-color", "#000000")
 view.zoom_fit()
