@@ -333,9 +333,9 @@ spare-signoff-full: spare-layout eco-synth eco-src
 # any did. The floorplan check reads the placement, which is release 1.0's.
 spare-project-checks:
 	@failed=""; \
-	for step in spare-layout spare-islands spare-layers check-spare-mapping spare-equiv check-floorplan spare-handoff spare-own-checks \
-	    spare-check-flat-abutment spare-check-views spare-check-abutment spare-check-handoff check-spare-views \
-	    spare-xcheck spare-model-test; do \
+	for step in spare-layout spare-islands spare-layers check-spare-mapping spare-equiv check-floorplan spare-handoff \
+	    spare-own-checks spare-check-flat-abutment spare-check-views spare-check-abutment spare-check-handoff \
+	    check-spare-views spare-xcheck spare-model-test; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -347,8 +347,8 @@ signoff-spare:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: $(SPARE_AS_ECO_TARGETS) spare-islands spare-picture check-spare-mapping check-spare-views spare-layers update-spare-views spare-signoff-function \
-  spare-signoff-full spare-project-checks signoff-spare
+.PHONY: $(SPARE_AS_ECO_TARGETS) spare-islands spare-picture check-spare-mapping check-spare-views spare-layers \
+  update-spare-views spare-signoff-function spare-signoff-full spare-project-checks signoff-spare
 
 # DERIVED GRADES
 # The fast grade and the compact derivative, from one set of rules.
