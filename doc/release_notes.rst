@@ -48,7 +48,12 @@ setting, so the 1.0, ECO, fast and compact DEFs rebuild byte for byte.
 Run r30, the sign-off command with ``--record`` on the base (DEF sha256
 65bd46ff...), passed every check but the planted faults, one of which
 failed without its damage; after the rule fix the faults passed, 15 of 15,
-in a run of their own. Every own check passed on the base. The base is
+in a run of their own. Every own check passed on the base. Release 1.4 is
+commit 6a6aea7. Run r31, ``make signoff`` from a clean checkout of it,
+exited 0 in 177 minutes: SIGNOFF PASS of the ECO, the fast grade, the
+compact derivative and the spare base at the release bars (32 checks
+each), the four released DEFs and the base's (65bd46ff...) byte for byte,
+and every own check of the four passing. The base is
 pictured with its islands framed in ``doc/images/mdp_slice_spare.png``
 (``make spare-picture``).
 
@@ -91,8 +96,9 @@ Known limits of release 1.4:
   reads 0.25 ps below 1.1's on a path none of whose nets moved.
 - The island mix was sized from release 1.1's change alone, which takes 12
   of its 15 logic cells; a larger change needs two islands.
-- The DRC deck draws 36 of the 153 windows a run; the coverage of the base's
-  draws is in the release record.
+- The DRC deck draws 36 of the 153 windows a run. 25 clean draws covered
+  144; nine windows in the SRAM row and at the west and east edges, none
+  holding a spare, were in no draw (r31).
 - The SRAM figures rest on the typical-only SRAM view and are estimates.
 
 Release 1.3

@@ -320,3 +320,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,706
      - ``r30_spare_base.rst``
+   * - r31
+     - 6a6aea7
+     - release 1.4: ``make signoff`` from a clean checkout; the 1.0 start hash, the ECO, fast, compact and spare DEFs as in r28 and r30; SIGNOFF PASS of the ECO, fast grade, compact derivative and spare base (32 checks each, records held, spare faults 15 of 15), every own check of the four; spare DRC draws 2 to 25 clean, 144 of 153 windows; CI passed in 1,010 s on 005d3db
+     - +31.6 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     -
+     - 0
+     - 5,706
+     - ``r31_release_1_4.rst``

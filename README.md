@@ -27,7 +27,7 @@ Each column's runs stand in its heading, and a cell names any other run
 ([runs/README.rst](runs/README.rst) lists every run). Release 1.0's figures
 and the ECO's counts are in the [release notes](doc/release_notes.rst).
 
-| target | limit | standard 1.1 (r19, r20) | fast 1.2 (r24, r25) | compact 1.3 (r26 to r28) | spare 1.4 (r30) |
+| target | limit | standard 1.1 (r19, r20) | fast 1.2 (r24, r25) | compact 1.3 (r26 to r28) | spare 1.4 (r30, r31) |
 |---|---|---|---|---|---|
 | setup, `func`, SS, 5% OCV, 28 ps uncertainty | >= 0 (aim +20 ps) | +31.5 ps at 941 ps | +32.9 ps at 842 ps | +37.0 ps at 941 ps | +31.6 ps |
 | hold, `func`, FF, 10 ps uncertainty (SRAM inputs in parentheses) | >= 0 (aim +10 ps) | +11.9 ps | +11.6 ps (+15.9 ps) | +12.5 ps (+15.7 ps) | +11.7 ps |
@@ -56,15 +56,13 @@ and the ECO's counts are in the [release notes](doc/release_notes.rst).
 Closed:
 
 - Releases 1.0 (commit 3cc5957, run r17), 1.1 (bbf34ed, r19 and r20),
-  1.2 (7ce06be, r24 and r25) and 1.3 (a48f1d9, r27 and r28), each signed
-  off by `make signoff` from a clean checkout, with its views committed and
-  held to their rebuild.
-- Release 1.4 in development run r30: every sign-off check of
-  `mdp_slice-spare` passes (the faults in a run of their own after a rule
-  fix), every own check on the base, every cell within 18.9 um of an
-  island, and release 1.1's change mapped onto one island (512 cases). The
-  release commit's clean-checkout `make signoff` is recorded after the
-  release.
+  1.2 (7ce06be, r24 and r25), 1.3 (a48f1d9, r27 and r28) and 1.4 (6a6aea7,
+  r30 and r31), each signed off by `make signoff` from a clean checkout,
+  with its views committed and held to their rebuild.
+- Release 1.4: SIGNOFF PASS of `mdp_slice-spare` at the release bars (32
+  checks, faults 15 of 15), every own check on the base, every cell within
+  18.9 um of an island, and release 1.1's change mapped onto one island
+  (512 cases).
 - RTL and outline frozen at 6a9bfa3 (`rtl/` held by the lock), changed
   since only by release 1.1's register 3 (`eco/rtl.patch`).
 - Eleven bench runs on the 1.1 copy (ten on 1.0) cover every line and
@@ -82,8 +80,9 @@ Open, and weaknesses with little margin:
   derate, so every figure through the SRAMs is an estimate.
 - DRC samples 36 windows a run. Clean draws covered 120 of the 153 windows
   of the ECO layout (r22), 124 of the fast layout (r25) and 125 of the
-  compact die's 128 (r28), and 91 of the spare base's 153 in four draws
-  (r30). Coverage of the 1.0 draws was not measured.
+  compact die's 128 (r28), and 144 of the spare base's 153 (r31), none of
+  the nine left holding a spare. Coverage of the 1.0 draws was not
+  measured.
 - LVS traces metal to pins, because the kit has no LVS deck.
 - Spare base: the flop does not fit the gaps between SRAM pairs or the west
   fill port strip, so four islands' flops stand 12 to 15 um from their
@@ -130,7 +129,8 @@ proves the placed netlist equal to the RTL, runs the early sign-off and
 holds placement to the floorplan (and 1.0's scan) targets. The standard
 line then builds the 1.0 and 1.1 layouts and the spare base, and runs the
 island tables, the mapping, the base's own checks and its views against
-1.1. It took 1,086 s from a clean clone of 8e488a1, beside a sign-off run.
+1.1. It took 1,010 s from a clean clone of 005d3db, beside the release run
+r31.
 
 | target | what it does |
 |---|---|
