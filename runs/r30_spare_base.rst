@@ -32,8 +32,8 @@ Trials
   free run of the west fill port strip. The stage now places each island's
   flop first, in the nearest run of free sites that holds it clear of the
   SRAM halos, and the gates follow into a window around the planned point.
-* laypnr's database takes no ``FIXED`` placement status, so the spares are
-  ``LOCKED`` like the start's fixed cells (DEF ``FIXED``).
+* The router's database takes no ``FIXED`` placement status, so the
+  spares are ``LOCKED`` like the start's fixed cells (DEF ``FIXED``).
 
 Stage
 -----
