@@ -312,7 +312,7 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - ``r29_ci_three_lines.rst``
    * - r30
      - 8e488a1
-     - spare-cell base: the spare stage on the 1.1 routed layout (720 cells in 40 islands, 0 moved, 80 tie nets, 127 nets routed again), sign-off with ``--record`` (every check passes but faults, 13 of 14 before a rule fix, 15 of 15 after it), every own check; DRC draws of seeds 2 to 5 clean
+     - spare-cell base: the spare stage on the 1.1 routed layout (720 cells in 40 islands, 0 moved, 80 tie nets, 127 nets routed again); a first sign-off failed only its record; sign-off with ``--record`` (every check passes but faults, 13 of 14 before a rule fix, 15 of 15 after it), every own check; CI with the spare steps passed in 1,086 s; DRC draws of seeds 2 to 5 clean
      - +31.6 (sign-off)
      - 0
      - +11.7 (sign-off)

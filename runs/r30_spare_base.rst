@@ -81,7 +81,11 @@ and the four whose flop stands apart:
 Sign-off
 --------
 
-``signoff run signoff/mdp_slice-spare.toml --record -j 4`` on 8e488a1 gave
+A first run without ``--record`` on 5f8b11d ended SIGNOFF FAIL with 31
+checks passed and only ``record`` failed, since ``runs/signoff.csv`` had no
+row for the base yet; it held the single bench fault of the configuration
+as it then stood. ``signoff run signoff/mdp_slice-spare.toml --record -j 4``
+on 8e488a1 gave
 every check a pass but faults (13 of 14): the fault on the abstract against
 release 1.1 failed without its damage, because ``make check-spare-views``
 wrote every hand-off view first and the fault's copy lacks the routed
@@ -152,6 +156,13 @@ reset X check and the model test.
 Before the change to the clock check, the released check read the base and
 failed "clock reaches every sink" with the 40 spare clock pins
 (``spare_cfg0_sdff_0/CLK`` and on), as the review found (B3).
+
+CI
+--
+
+``make ci`` from a clean clone of 8e488a1 (``env -i``, empty HOME), the
+first with the spare steps in the standard line, passed in 1,086 s beside
+the ``--record`` run.
 
 DRC
 ---
