@@ -81,10 +81,11 @@ and the four whose flop stands apart:
 Sign-off
 --------
 
-A first run without ``--record`` on 5f8b11d ended SIGNOFF FAIL with 31
+A first run without ``--record``, on the working tree before the base's
+first commits (the stage, views and configuration that 99c6c5c and 5f8b11d
+then committed, with the bench fault alone), ended SIGNOFF FAIL with 31
 checks passed and only ``record`` failed, since ``runs/signoff.csv`` had no
-row for the base yet; it held the single bench fault of the configuration
-as it then stood. ``signoff run signoff/mdp_slice-spare.toml --record -j 4``
+row for the base yet. ``signoff run signoff/mdp_slice-spare.toml --record -j 4``
 on 8e488a1 gave
 every check a pass but faults (13 of 14): the fault on the abstract against
 release 1.1 failed without its damage, because ``make check-spare-views``
