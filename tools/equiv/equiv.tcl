@@ -53,7 +53,10 @@ close $handle
 # The stages of synthesis only guide the search, so a check without them is
 # slower but no weaker.
 set hints [file isdirectory $synth_dir/stages]
-if {$hints} {
+if {$hints && [info exists env(EQUIV_NO_HINTS)] && $env(EQUIV_NO_HINTS) ne ""} {
+    set hints 0
+    puts "EQUIV_NO_HINTS is set, so the check runs without the stages of synthesis"
+} elseif {$hints} {
     file copy $synth_dir/stages $work/in/stages
 } else {
     puts "no stages of synthesis in $synth_dir/stages, so the check runs without hints"
