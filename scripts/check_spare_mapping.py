@@ -31,7 +31,7 @@ FLOPS = ("flop", "sdff")
 CONSTANTS = {"high": 1, "low": 0}
 
 
-def read_mapping(path):
+def read_mapping(path, required=("release 1.1", "island")):
     netlists = {}
     current = None
     with open(path) as handle:
@@ -50,7 +50,7 @@ def read_mapping(path):
             if kind in FUNCTIONS and FUNCTIONS[kind].__code__.co_argcount != len(words) - 2:
                 sys.exit(f"FAIL {path}:{number}: {kind} takes {FUNCTIONS[kind].__code__.co_argcount} inputs")
             current.append((kind, words[1], words[2:]))
-    for name in ("release 1.1", "island"):
+    for name in required:
         if not netlists.get(name):
             sys.exit(f"FAIL {path} has no [{name}] netlist")
     return netlists
