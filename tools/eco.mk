@@ -14,8 +14,8 @@ ECO_GDS_INPUTS = $(ECO_LAYOUT_DIR)/6_final.def flow/gds.py
 define eco_stamp
 $(ECO_STAMP_DIR)/$(1).sha256: $(2) layout-inputs-hash
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 $(eval $(call eco_stamp,5_eco,$(ECO_CHANGE_INPUTS)))

@@ -31,8 +31,8 @@ LAYOUT_RUN = laypnr --no-guess --allow GPL-0302,STA-1122,DRT-9890 -threads 4 -ex
 define layout_stamp
 $(LAYOUT_STAMP_DIR)/$(1).sha256: $(2) layout-inputs-hash
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 $(eval $(call layout_stamp,2_floorplan,$(FLOORPLAN_INPUTS)))
@@ -102,7 +102,7 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_STAMP_DIR)/3_place_picture.sha256
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(LAYOUT_DIR)/3_place.def
-	DEF_FILE=$< openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+	DEF_FILE=$< $(if $(CHECK_USED_SPARES),USED_SPARES=$(CHECK_USED_SPARES) )openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 , := ,
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb

@@ -14,8 +14,8 @@ METAL_GDS_INPUTS = $(METAL_LAYOUT_DIR)/6_final.def flow/gds.py
 define metal_stamp
 $(METAL_STAMP_DIR)/$(1).sha256: $(2) layout-inputs-hash
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 $(eval $(call metal_stamp,5_metal,$(METAL_STAGE_INPUTS)))

@@ -14,8 +14,8 @@ SPARE_GDS_INPUTS = $(SPARE_LAYOUT_DIR)/6_final.def flow/gds.py
 define spare_stamp
 $(SPARE_STAMP_DIR)/$(1).sha256: $(2) layout-inputs-hash
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 $(eval $(call spare_stamp,5_spare,$(SPARE_STAGE_INPUTS)))

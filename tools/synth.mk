@@ -29,8 +29,8 @@ $(SYNTH_DIR)/lib/%.lib: $(SYNTH_KIT_LIBRARY_DIR)/%.lib
 # new date alone does not start synthesis again.
 $(SYNTH_STAMP): synth-inputs-hash
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SYNTH_INPUTS) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # --no-guess stops at a constraint that cannot be read, which would otherwise
 # be only a warning.

@@ -27,8 +27,8 @@ VIEWS_RUN = LAYOUT_CHECKS= laypnr --no-guess -threads 4 -exit tools/hooks/stage.
 define views_stamp
 $(VIEWS_STAMP_DIR)/$(1).sha256: $(2) views-inputs-hash
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 # views_note OPENING CLOSING
