@@ -26,8 +26,8 @@ $(2)_SDC_FILES = $$(FLOW_SDC_FILES) $$(filter-out $(1)/constraints/views.sdc $(1
 
 $$($(2)_SRC_STAMP): eco-src-hash
 	@mkdir -p $$(@D)
-	@sha256sum $$(ECO_SOURCES) $$(ECO_PATCHES) $$($(2)_PATCHES) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$(ECO_SOURCES) $$(ECO_PATCHES) $$($(2)_PATCHES) > $$@.$$$$$$$$.new; $(backslash)
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 
 $$($(2)_SRC)/applied: $$($(2)_SRC_STAMP) $$(ECO_SRC)/applied
 	@rm -rf $$($(2)_SRC) && mkdir -p $$($(2)_SRC)
