@@ -40,18 +40,25 @@ signoff-1.0:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The whole sign-off of the current release from a clean checkout. The 1.0
-# layout is rebuilt and held to the hash of its release build, the ECO of
-# release 1.1 runs on it, the sign-off command runs the ECO configuration in
-# full at the release bars, and the project's own checks run on the ECO
-# layout and its views. The 1.0 views are held to their own rebuild as well.
-# The fast grade and then the compact derivative are built and signed off in
-# full (signoff-fast and signoff-compact, in grades.mk), and last the spare
-# base of release 1.4 on the ECO layout (signoff-spare).
+# layout is rebuilt and held to the hash of its release build, and every
+# layout and patched copy that more than one line reads is built first. Five
+# lines then run side by side, each with the sign-off command at the release
+# bars and the project's own checks of its macro: release 1.1's ECO with the
+# 1.0 views held to their rebuild, the fast grade, the compact derivative,
+# the spare base of release 1.4 and the metal-only change of release 1.5.
+# Every line runs each of its steps even when an earlier one fails, and the
+# target fails if any line did.
+SIGNOFF_SHARED := eco-start eco-src eco-layout eco-synth spare-layout metal-src metal-synth metal-layout fast-src compact-src
+SIGNOFF_LINES := signoff-line-eco signoff-fast signoff-compact signoff-spare signoff-metal
+
 signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_SHARED) || { echo "failed: the shared layouts and copies"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j$(words $(SIGNOFF_LINES)) $(SIGNOFF_LINES) || { echo "failed: a sign-off line"; exit 1; }
+
+signoff-line-eco:
 	@failed=""; \
-	for step in eco-start eco-signoff-full eco-project-checks eco-layers signoff-1.0-views signoff-fast signoff-compact \
-	    signoff-spare; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	for step in eco-signoff-full eco-project-checks eco-layers signoff-1.0-views; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -158,7 +165,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
 	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
 
-.PHONY: all ci ci-standard ci-fast ci-compact update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+.PHONY: all ci ci-standard ci-fast ci-compact signoff-line-eco update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with
@@ -459,7 +466,50 @@ update-metal-views: metal-handoff metal-islands
 	@mkdir -p $(METAL_COMMITTED_VIEWS_DIR)
 	cp $(addprefix $(METAL_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(METAL_TABLES) $(METAL_COMMITTED_VIEWS_DIR)/
 
-.PHONY: $(METAL_AS_ECO_TARGETS) metal-islands check-metal-mapping check-metal-views update-metal-views
+# The change's picture: used spares filled, the free spares of their islands
+# framed, and the wires of every net that the change adds.
+METAL_PICTURE := doc/images/mdp_slice_metal.png
+
+metal-picture: $(METAL_LAYOUT_DIR)/6_final.gds flow/metal_picture.py $(METAL_MAPPING)
+	klayout -zz -rd def_file=$(METAL_LAYOUT_DIR)/6_final.def -rd gds_file=$(METAL_LAYOUT_DIR)/6_final.gds \
+	  -rd start_def_file=$(SPARE_LAYOUT_DIR)/6_final.def \
+	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd mapping_file=$(METAL_MAPPING) \
+	  -rd close_png=$(METAL_PICTURE) -r flow/metal_picture.py
+
+# The masks that the change opens: the base and the change compared layer by
+# layer, in the GDS and in the DEF. The list goes into the hand-off.
+METAL_OPEN_LAYERS := M1,M2,M3,M4,V1,V2,V3
+METAL_MASKS := $(METAL_VIEWS_DIR)/mdp_slice_masks.txt
+
+metal-layers:
+	@mkdir -p $(METAL_VIEWS_DIR)
+	@python3 scripts/compare_layers.py $(SPARE_LAYOUT_DIR)/6_final.gds $(METAL_LAYOUT_DIR)/6_final.gds \
+	  $(SPARE_LAYOUT_DIR)/6_final.def $(METAL_LAYOUT_DIR)/6_final.def --open $(METAL_OPEN_LAYERS) --report $(METAL_MASKS)
+
+# SIGN-OFF OF RELEASE 1.5
+metal-signoff-full: metal-layout metal-synth metal-src
+	$(MAKE) --no-print-directory metal-handoff metal-islands
+	signoff run $(METAL_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES)
+
+# Every step runs even when an earlier one fails, and the target fails if
+# any did.
+metal-project-checks:
+	@failed=""; \
+	for step in metal-layout metal-islands metal-layers check-metal-mapping metal-equiv metal-handoff metal-own-checks \
+	    metal-check-flat-abutment metal-check-views metal-check-abutment metal-check-handoff check-metal-views \
+	    metal-bench metal-xcheck metal-model-test; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff-metal:
+	@failed=""; \
+	for step in metal-signoff-full metal-project-checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: $(METAL_AS_ECO_TARGETS) metal-layers metal-signoff-full metal-project-checks signoff-metal metal-picture metal-islands check-metal-mapping check-metal-views update-metal-views
 
 # DERIVED GRADES
 # The fast grade and the compact derivative, from one set of rules.
