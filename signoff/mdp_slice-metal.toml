@@ -81,3 +81,100 @@ built = "build/metal/views/*.lib"
 [[rebuilt]]
 committed = "metal/views/*.csv"
 built = "build/metal/views/*.csv"
+
+# FAULTS
+# The copy in the build folder with the new logic wrong in four ways.
+[[fault]]
+patch = "tests/faults/metal_clear_without_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal_clear_other_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal_bit_from_data0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal_read_after_clear.patch"
+fails = "bench"
+
+# The mapping with a NOR2 in place of the NAND2 that selects a read of
+# register 2.
+[[fault]]
+name = "metal_mapping_with_a_nor"
+build = "sed -i -e 's/spare_col01_nand2_0,NAND2x1_ASAP7_75t_R/spare_col01_nor2_0,NOR2x1_ASAP7_75t_R/' -e 's/\\(spare_col01_nor2_0,NOR2x1_ASAP7_75t_R,[AB],[^,]*,\\)spare_col01_tie_high/\\1spare_col01_tie_low/' metal/mapping.csv"
+command = "make check-metal-mapping"
+says = "FAIL outputs or next state differ"
+needs = ["build/spare/layout/6_final.def"]
+
+# Damaged layout results and views for the project's own checks. The metal-
+# targets run the ECO's checks on the change's folders and hold its layout
+# themselves. A damaged view, and the views and routed copy that make could
+# remake over it, are held with METAL_HOLD.
+[[fault]]
+name = "metal_slvt_netlist"
+build = "python3 tests/faults/damage.py slvt build/metal/layout/6_final.v"
+command = "make metal-check-vt"
+says = "FAIL SLVT"
+needs = ["build/metal/layout/6_final.v"]
+
+[[fault]]
+name = "metal_slow_clock_leaf"
+build = "python3 tests/faults/damage.py slow_leaf build/metal/layout/6_final.spef"
+command = "make metal-check-clock"
+says = "FAIL skew"
+needs = ["build/metal/layout/6_final.def", "build/metal/layout/6_final.spef"]
+
+[[fault]]
+name = "metal_swapped_chain_report"
+build = "python3 tests/faults/damage.py swap_chain build/metal/layout/reports/3_scan_chains.txt"
+command = "make metal-check-scan"
+says = "SCAN FAIL"
+needs = ["build/metal/layout/6_final.v", "build/metal/layout/reports/3_scan_chains.txt"]
+
+[[fault]]
+name = "metal_port_to_gate"
+build = "python3 tests/faults/damage.py port_to_gate build/metal/layout/6_final.v"
+command = "make metal-check-ports"
+says = "w_fill_data[0] reaches no flop"
+needs = ["build/metal/layout/6_final.v", "build/metal/layout/reports/3_scan_chains.txt"]
+
+[[fault]]
+name = "metal_flat_abutment_net_removed"
+build = "python3 tests/faults/damage.py drop_port_net build/metal/layout/6_final.spef"
+command = "make metal-check-flat-abutment"
+says = "loaded nets without parasitics"
+needs = ["build/metal/layout/6_final.v", "build/metal/layout/6_final.spef"]
+
+[[fault]]
+name = "metal_late_setup_arc"
+build = "python3 tests/faults/damage.py late_setup build/metal/views/mdp_slice_ss.lib"
+command = "make metal-check-views METAL_HOLD='build/metal/views/mdp_slice_ss.lib build/metal/views/mdp_slice_tt.lib build/metal/views/mdp_slice_ff.lib build/metal/views/routed/6_final.odb'"
+says = "FAIL ss input setup w_cmd_valid"
+needs = ["build/metal/views/mdp_slice_ss.lib", "build/metal/views/mdp_slice_tt.lib", "build/metal/views/mdp_slice_ff.lib",
+         "build/metal/views/routed/6_final.odb", "build/metal/views/routed/6_final.spef", "build/metal/views/routed/6_final.v"]
+
+[[fault]]
+name = "metal_long_hold_arc"
+build = "python3 tests/faults/damage.py long_hold build/metal/views/mdp_slice_ff.lib"
+command = "make metal-check-abutment METAL_HOLD='build/metal/views/mdp_slice_ss.lib build/metal/views/mdp_slice_tt.lib build/metal/views/mdp_slice_ff.lib build/metal/views/routed/6_final.odb'"
+says = "FAIL ff hold east/w_fill_data[281]"
+needs = ["build/metal/views/mdp_slice_ss.lib", "build/metal/views/mdp_slice_tt.lib", "build/metal/views/mdp_slice_ff.lib",
+         "build/metal/views/routed/6_final.odb", "build/metal/views/routed/6_final.spef", "build/metal/views/routed/6_final.v"]
+
+[[fault]]
+name = "metal_moved_east_pin_lef"
+build = "python3 tests/faults/damage.py move_lef_pin build/metal/views/mdp_slice.lef"
+command = "make metal-check-handoff METAL_HOLD='build/metal/views/mdp_slice.lef build/metal/views/mdp_slice_ss.lib build/metal/views/mdp_slice_tt.lib build/metal/views/mdp_slice_ff.lib build/metal/views/mdp_slice_func.sdc build/metal/views/mdp_slice_shift.sdc build/metal/views/mdp_slice_pins.csv build/metal/views/routed/6_final.v'"
+says = "1 differ in offset or layer"
+needs = ["build/metal/views/mdp_slice.lef", "build/metal/views/mdp_slice_ss.lib", "build/metal/views/mdp_slice_tt.lib", "build/metal/views/mdp_slice_ff.lib",
+         "build/metal/views/routed/6_final.v", "build/metal/layout/6_final.def"]
+
+[[fault]]
+name = "metal_abstract_off_release_1_1"
+build = "python3 tests/faults/damage.py move_lef_pin build/metal/views/mdp_slice.lef"
+command = "make check-metal-views METAL_HOLD='build/metal/views/mdp_slice.lef build/metal/views/mdp_slice_pins.csv'"
+says = "FAIL mdp_slice.lef differs from the committed view"
+needs = ["build/metal/views/mdp_slice.lef", "build/metal/views/mdp_slice_pins.csv"]
