@@ -41,9 +41,13 @@ define run_check
 endef
 
 # CLOCK TREE
+# CHECK_USED_SPARES may name the mapping table of a metal-only change. The
+# spare flops that it connects are then checked as registers.
+CHECK_USED_SPARES ?=
+
 check-clock: $(CHECK_DEF) $(CHECK_SPEF)
 	$(call run_check,clock,DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(CHECK_SDC_DIR)/func.sdc \
-	  $(CHECK_CLOCK_RUN) scripts/check_clock.tcl)
+	  USED_SPARES=$(CHECK_USED_SPARES) $(CHECK_CLOCK_RUN) scripts/check_clock.tcl)
 
 # THRESHOLD SHARE
 check-vt: $(CHECK_NETLIST)
