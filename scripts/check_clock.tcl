@@ -50,15 +50,69 @@ foreach line [split $annotation \n] {
 result [expr {$bare eq "" && $partial == 0}] \
   "clock nets annotated: [llength $bare] without parasitics, $partial in part [lrange $bare 0 2]"
 
+# USED SPARES
+# A metal-only change names the spares that it connects in its mapping table
+# (island,instance,cell,pin,net,was). Rows of island "-" are design cells.
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set mapping $::env(USED_SPARES)
+  if {[catch {open $mapping} handle]} {
+    puts "FAIL cannot read $mapping"
+    exit 1
+  }
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if {[lindex $lines 0] ne "island,instance,cell,pin,net,was"} {
+    puts "FAIL $mapping does not start with the mapping header"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      puts "FAIL cannot read the mapping line: $line"
+      exit 1
+    }
+    lassign $fields island instance
+    if {$island eq "-"} continue
+    if {[get_cells -quiet $instance] eq ""} {
+      puts "FAIL used spare $instance of the mapping is not in the design"
+      exit 1
+    }
+    dict set used_spares $instance $island
+  }
+  if {[dict size $used_spares] == 0} {
+    puts "FAIL $mapping names no spare"
+    exit 1
+  }
+}
+
 # SINKS
 # Registers behind clock gates are sinks of their own, and the gates are not.
 # Each SRAM counts with both clock pins.
 set sinks {}
 set spare_tied 0
 set spare_faults {}
+set used_flops 0
+set used_faults {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $sram_master || [get_property $cell is_clock_gate]} continue
+  # A used spare flop is a register of the design and a sink like any other.
+  # Its clock must hang on the tree, not float or stay on a tie net.
+  if {[dict exists $used_spares [get_full_name $cell]]} {
+    incr used_flops
+    lappend sinks $pin
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+      lappend used_faults "[get_full_name $pin] floats"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      lappend used_faults "[get_full_name $pin] is on the tie net [get_full_name $net]"
+    }
+    continue
+  }
   # Spare flops have their clock held low by a tie cell and stay out of the
   # tree, so they are counted apart. A spare that floats or hangs on any
   # other net fails.
@@ -80,6 +134,10 @@ foreach pin [all_registers -clock_pins] {
 }
 result [expr {$spare_faults eq ""}] \
   "spare flops: $spare_tied clock pins held low by tie cells and left out of the sinks, [llength $spare_faults] others [lrange $spare_faults 0 1]"
+if {[dict size $used_spares]} {
+  result [expr {$used_faults eq ""}] \
+    "used spare flops: $used_flops clock pins counted as sinks, [llength $used_faults] off the tree [lrange $used_faults 0 1]"
+}
 set register_count [llength $sinks]
 set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
 foreach sram $srams {

@@ -242,12 +242,51 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lappend lengths $length
 }
 # Spare flops stay off the chains until a change joins one, so they are
-# counted apart, and one found on a chain is a fault.
+# counted apart, and one found on a chain is a fault. USED_SPARES may name
+# the mapping table of a metal-only change (island,instance,cell,pin,net,was),
+# and a spare flop that it connects is a scan flop like any other.
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set mapping $::env(USED_SPARES)
+  if {[catch {open $mapping} handle]} {
+    puts "FAIL cannot read $mapping"
+    exit 1
+  }
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if {[lindex $lines 0] ne "island,instance,cell,pin,net,was"} {
+    puts "FAIL $mapping does not start with the mapping header"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != 6} {
+      puts "FAIL cannot read the mapping line: $line"
+      exit 1
+    }
+    lassign $fields island instance
+    if {$island eq "-"} continue
+    if {[$block findInst $instance] eq "NULL"} {
+      puts "FAIL used spare $instance of the mapping is not in the design"
+      exit 1
+    }
+    dict set used_spares $instance $island
+  }
+  if {[dict size $used_spares] == 0} {
+    puts "FAIL $mapping names no spare"
+    exit 1
+  }
+}
+
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
   if {![regexp $scan_flop_regex [[$inst getMaster] getName]]} continue
-  if {[string match "$spare_prefix*" [$inst getName]]} {
+  if {[dict exists $used_spares [$inst getName]]} {
+    incr scan_flops
+    incr used_flops
+  } elseif {[string match "$spare_prefix*" [$inst getName]]} {
     incr spare_flops
     if {[dict exists $visited [$inst getName]]} { lappend chain_faults "spare flop [$inst getName] on a chain" }
   } else {
@@ -256,8 +295,9 @@ foreach inst [$block getInsts] {
 }
 set shortest [expr {$lengths eq "" ? 0 : [tcl::mathfunc::min {*}$lengths]}]
 set longest [expr {$lengths eq "" ? 0 : [tcl::mathfunc::max {*}$lengths]}]
+set used_note [expr {[dict size $used_spares] ? " ($used_flops used spare flops among them)" : ""}]
 result [expr {[llength $lengths] == $scan_chain_count && $chain_faults eq "" && $longest - $shortest <= 1 && [dict size $visited] == $scan_flops}] \
-  "[llength $lengths] scan chains of $shortest to $longest flops, [dict size $visited] of $scan_flops scan flops, $spare_flops spare flops off the chains [join [lrange $chain_faults 0 2] {; }]"
+  "[llength $lengths] scan chains of $shortest to $longest flops, [dict size $visited] of $scan_flops scan flops$used_note, $spare_flops spare flops off the chains [join [lrange $chain_faults 0 2] {; }]"
 
 puts [expr {$failures ? "FAIL: $failures checks failed" : "PASS"}]
 exit [expr {$failures ? 1 : 0}]

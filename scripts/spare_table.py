@@ -2,7 +2,7 @@
 """Island table and spare list of the spare-cell base, from its DEF.
 
 usage: spare_table.py PLAN_CSV DEF ISLANDS_CSV SPARES_CSV LEF... [--prefix P]
-       [--reach UM] [--note TEXT]
+       [--reach UM] [--used MAPPING_CSV] [--note TEXT]
 
 PLAN_CSV is the spare stage's plan (each island's region and planned point).
 The script reads every spare instance of the DEF, groups them by island, and
@@ -18,6 +18,11 @@ It fails (exit 1) and says why where an island of the plan has no cells or
 another mix than the first island, where a spare input is not on its
 island's tie net or a spare output drives a net, where a spare stands
 outside the plan, and where a design cell has no island within the reach.
+
+With --used, the mapping table of a metal-only change names the spares in
+use. Each pin of a used spare that the mapping lists must be on its mapped
+net, and its other pins are held as those of a free spare. Both tables then
+end in the use of each spare and the used and free count of each island.
 """
 import argparse
 import csv
@@ -93,6 +98,32 @@ def read_def(path):
     return units, components, nets
 
 
+def read_mapping(path, components, prefix, failures):
+    """Mapped nets of the pins of every used spare, by instance."""
+    used = {}
+    with open(path) as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["island", "instance", "cell", "pin", "net", "was"]:
+            raise SystemExit(f"FAIL {path} does not start with the mapping header")
+        for row in reader:
+            if None in row or None in row.values():
+                raise SystemExit(f"FAIL cannot read the mapping line {reader.line_num} of {path}")
+            if row["island"] == "-":
+                continue
+            name = row["instance"]
+            if name not in components or not name.startswith(f"{prefix}{row['island']}_"):
+                failures.append(f"{name} of the mapping is no spare of island {row['island']}")
+                continue
+            if components[name][0] != row["cell"]:
+                failures.append(f"{name} is a {components[name][0]}, the mapping has {row['cell']}")
+            if row["pin"] in used.setdefault(name, {}):
+                failures.append(f"{name}/{row['pin']} stands twice in the mapping")
+            used[name][row["pin"]] = row["net"]
+    if not used:
+        raise SystemExit(f"FAIL {path} names no spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("plan")
@@ -103,6 +134,7 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--flop-kind", default="sdff")
+    parser.add_argument("--used")
     parser.add_argument("--note", default="")
     args = parser.parse_args()
 
@@ -113,6 +145,7 @@ def main():
         raise SystemExit(f"FAIL {args.plan} holds no island")
     sizes, pins = read_lefs(args.lefs)
     units, components, nets = read_def(args.def_file)
+    used = read_mapping(args.used, components, args.prefix, failures) if args.used else {}
 
     def centre(name):
         master, x, y, orient = components[name]
@@ -154,11 +187,18 @@ def main():
             failures.append(f"island {island} holds another mix than island {plan[0]['island']}")
         for name in cells:
             master = components[name][0]
+            mapped = used.get(name, {})
+            for pin in mapped:
+                if pin not in pins.get(master, {}):
+                    failures.append(f"{name} has no pin {pin} of the mapping")
             for pin, direction in pins.get(master, {}).items():
                 if pin in ("VDD", "VSS"):
                     continue
                 net = pin_net.get((name, pin))
-                if direction == "INPUT":
+                if pin in mapped:
+                    if net != mapped[pin]:
+                        failures.append(f"{name}/{pin} is on {net or 'no net'}, not on {mapped[pin]} of the mapping")
+                elif direction == "INPUT":
                     if net not in (f"{args.prefix}{island}_tie_high", f"{args.prefix}{island}_tie_low"):
                         failures.append(f"{name}/{pin} is on {net or 'no net'}, not a tie net of island {island}")
                 elif direction == "OUTPUT" and net is not None:
@@ -209,6 +249,9 @@ def main():
             "gates_outline_um": f"{max(xs) - min(xs):.3f} x {max(ys) - min(ys):.3f}",
             "flop_distance_um": f"{flop_distance:.3f}",
         })
+        if args.used:
+            in_use = sum(name in used for name in cells)
+            table[-1].update({"used": in_use, "free": len(cells) - in_use})
     reach = {island: (0.0, "") for island in points}
     worst = (0.0, "", "")
     design_cells = 0
@@ -231,6 +274,8 @@ def main():
 
     fields = ["island", "region", "planned_x_um", "planned_y_um", "placed_x_um", "placed_y_um", "move_um", "cells",
               "gates_outline_um", "flop_distance_um", "reach_um", "farthest_cell"]
+    if args.used:
+        fields += ["used", "free"]
     with open(args.islands, "w", newline="") as handle:
         if args.note:
             handle.write(f"# {args.note}\n")
@@ -241,20 +286,27 @@ def main():
         if args.note:
             handle.write(f"# {args.note}\n")
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(["spare", "island", "cell", "x_um", "y_um", "orientation", "inputs_tied_to"])
+        writer.writerow(["spare", "island", "cell", "x_um", "y_um", "orientation", "inputs_tied_to"]
+                        + (["used_by"] if args.used else []))
         for row in plan:
             for name in sorted(members[row["island"]]):
                 master, x, y, orient = components[name]
+                mapped = used.get(name, {})
                 ties = sorted({pin_net.get((name, pin), "") for pin, direction in pins.get(master, {}).items()
-                               if direction == "INPUT" and pin not in ("VDD", "VSS")})
-                writer.writerow([name, row["island"], master, f"{x / units:.3f}", f"{y / units:.3f}", orient,
-                                 " ".join(ties) or "-"])
+                               if direction == "INPUT" and pin not in ("VDD", "VSS") and pin not in mapped})
+                line = [name, row["island"], master, f"{x / units:.3f}", f"{y / units:.3f}", orient, " ".join(ties) or "-"]
+                if args.used:
+                    line.append(" ".join(f"{pin}={pin_net.get((name, pin), '-')}" for pin in mapped) or "-")
+                writer.writerow(line)
 
     spare_count = sum(len(cells) for cells in members.values())
     print(f"islands {len(points)} of {len(plan)} planned, {spare_count} spare cells, {design_cells} design cells")
     print(f"largest move {max(float(e['move_um']) for e in table):.3f} um "
           f"({max(table, key=lambda e: float(e['move_um']))['island']})")
     print(f"worst reach {worst[0]:.3f} um from {worst[1]} to island {worst[2]}, limit {args.reach:.1f} um")
+    if args.used:
+        islands_used = [f"{e['island']} {e['used']}" for e in table if e["used"]]
+        print(f"used spares {len(used)} of {spare_count}, {len(islands_used)} islands in use ({', '.join(islands_used)})")
     if worst[0] > args.reach:
         failures.append(f"reach {worst[0]:.3f} um over {args.reach:.1f} um at {worst[1]}")
     for failure in failures[:20]:

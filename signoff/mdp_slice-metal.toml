@@ -178,3 +178,18 @@ build = "python3 tests/faults/damage.py move_lef_pin build/metal/views/mdp_slice
 command = "make check-metal-views METAL_HOLD='build/metal/views/mdp_slice.lef build/metal/views/mdp_slice_pins.csv'"
 says = "FAIL mdp_slice.lef differs from the committed view"
 needs = ["build/metal/views/mdp_slice.lef", "build/metal/views/mdp_slice_pins.csv"]
+
+# The own checks of the used and the free spares.
+[[fault]]
+name = "metal_used_flop_clock_cut"
+build = "python3 tests/faults/damage.py cut_used_clock build/metal/layout/6_final.def && python3 tests/faults/damage.py cut_used_clock build/metal/layout/6_final.spef"
+command = "make metal-check-clock"
+says = "spare_cfg1_sdff_0/CLK floats"
+needs = ["build/metal/layout/6_final.def", "build/metal/layout/6_final.spef"]
+
+[[fault]]
+name = "metal_free_spare_untied"
+build = "python3 tests/faults/damage.py untie_free_spare build/metal/layout/6_final.def && rm -f build/metal/views/mdp_slice_islands.csv"
+command = "make metal-islands"
+says = "FAIL spare_cfg1_nand2_2/A is on _06770_, not a tie net of island cfg1"
+needs = ["build/metal/layout/6_final.def"]

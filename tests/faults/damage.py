@@ -176,25 +176,110 @@ def move_island(text):
                   lambda cell: f"{cell.group(1)}{int(cell.group(2)) - 30000}", text)
 
 
+# GDS records of a stream read one byte to a character: start, type and data
+def gds_records(data):
+    position = 0
+    while position + 4 <= len(data):
+        length = int.from_bytes(data[position:position + 2], "big")
+        if length < 4:
+            sys.exit("damage.py: a GDS record is shorter than its header")
+        yield position, data[position + 2], data[position + 4:position + length]
+        if data[position + 2] == 0x04:
+            return
+        position += length
+
+
+def gds_real(data):
+    mantissa = int.from_bytes(data[1:8], "big") / 2 ** 56
+    return (-1 if data[0] & 0x80 else 1) * mantissa * 16.0 ** ((data[0] & 0x7F) - 64)
+
+
+def gds_record(kind, datatype, payload=b""):
+    return (len(payload) + 4).to_bytes(2, "big") + bytes([kind, datatype]) + payload
+
+
+# A square of 0.1 um on M5 drawing (50/0) at the origin of the top cell,
+# a corner that the grid and the pins leave free
+def extra_m5_shape(text):
+    data = text.encode("latin-1")
+    meters = None
+    defined = {}
+    referenced = set()
+    name = None
+    for start, kind, payload in gds_records(data):
+        if kind == 0x03:
+            meters = gds_real(payload[8:16])
+        elif kind == 0x06:
+            name = payload.rstrip(b"\0").decode("latin-1")
+        elif kind == 0x12:
+            referenced.add(payload.rstrip(b"\0").decode("latin-1"))
+        elif kind == 0x07:
+            defined[name] = start
+    tops = [cell for cell in defined if cell not in referenced]
+    if meters is None or len(tops) != 1:
+        sys.exit(f"damage.py: no units or not one top cell in the GDS (top cells {tops})")
+    side = round(0.1e-6 / meters)
+    corners = [(0, 0), (side, 0), (side, side), (0, side), (0, 0)]
+    points = b"".join(value.to_bytes(4, "big", signed=True) for corner in corners for value in corner)
+    shape = gds_record(0x08, 0x00) + gds_record(0x0D, 0x02, (50).to_bytes(2, "big")) + \
+        gds_record(0x0E, 0x02, (0).to_bytes(2, "big")) + gds_record(0x10, 0x03, points) + gds_record(0x11, 0x00)
+    end = defined[tops[0]]
+    return (data[:end] + shape + data[end:]).decode("latin-1")
+
+
+# The first decap or filler cell moves one site (0.054 um) to the east
+def move_fill_cell(text):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        sys.exit("damage.py: no distance units in the DEF")
+    site = round(0.054 * int(units.group(1)))
+    pattern = r"^(\s*- \S+ (?:DECAP|FILLER)\S* [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)"
+    return re.sub(pattern, lambda cell: f"{cell.group(1)}{int(cell.group(2)) + site}", text, count=1, flags=re.M)
+
+
+# The clock pin of spare_cfg1_sdff_0, the spare flop that release 1.5 puts in
+# use, leaves clknet_leaf_75_clk, in a DEF or in its SPEF
+def cut_used_clock(text):
+    found = re.search(r"^\*(\d+) spare_cfg1_sdff_0$", text, re.M)
+    if found is None:
+        return re.sub(r"\( spare_cfg1_sdff_0 CLK \) ?", "", text, count=1)
+    return re.sub(rf"^.*\*{found.group(1)}:CLK\b.*\n", "", text, flags=re.M)
+
+
+# Input A of spare_cfg1_nand2_2, a free spare, leaves its tie net for _06770_,
+# a design net that release 1.5 brings into the same island
+def untie_free_spare(text):
+    untied, count = re.subn(r"\( spare_cfg1_nand2_2 A \) ?", "", text, count=1)
+    net = re.search(r"^\s*- _06770_ ", untied, re.M)
+    if count != 1 or not net:
+        sys.exit("damage.py: no tied input spare_cfg1_nand2_2/A or no net _06770_")
+    return untied[:net.end()] + "( spare_cfg1_nand2_2 A ) " + untied[net.end():]
+
+
 def main():
     damages = {"slvt": slvt, "slow_leaf": slow_leaf, "swap_chain": swap_chain, "move_pin": move_pin,
                "port_to_gate": port_to_gate, "late_setup": late_setup, "long_hold": long_hold,
                "move_lef_pin": move_lef_pin, "move_table_pin": move_table_pin, "release_budget": release_budget,
                "drop_port_net": drop_port_net, "move_west_table_pin": move_west_table_pin,
                "north_pin_out_of_column": north_pin_out_of_column, "rename_into_spare": rename_into_spare,
-               "float_spare_clock": float_spare_clock, "move_island": move_island}
+               "float_spare_clock": float_spare_clock, "move_island": move_island,
+               "extra_m5_shape": extra_m5_shape, "move_fill_cell": move_fill_cell,
+               "cut_used_clock": cut_used_clock, "untie_free_spare": untie_free_spare}
     if len(sys.argv) != 3 or sys.argv[1] not in damages:
         sys.exit(f"usage: damage.py {'|'.join(damages)} FILE")
     kind, path = sys.argv[1:]
 
     # The file is replaced, not written through, in case it is a link into another build.
-    with open(path) as handle:
+    # A GDS is read one byte to a character and without newline translation, so that
+    # its records are written back as they were.
+    options = {"encoding": "latin-1", "newline": ""} if path.endswith(".gds") else {}
+    with open(path, **options) as handle:
         text = handle.read()
     damaged = damages[kind](text)
     if damaged == text:
         sys.exit(f"damage.py: nothing changed in {path}")
     os.remove(path)
-    with open(path, "w") as handle:
+    with open(path, "w", **options) as handle:
         handle.write(damaged)
 
 
