@@ -5,8 +5,9 @@ The plan was reviewed by reading and arithmetic against the requirements,
 once before design work (R1 to R11), once more after the layout was signed
 off (R12 to R14), once for the release 1.1 change (C1 to C5), once for
 the 1.1875 GHz speed grade (S1 to S8), once for the compact derivative
-(K1 to K4) and once for the spare-cell base (B1 to B4), each before that
-work was done. Each
+(K1 to K4), once for the spare-cell base (B1 to B4) and once for the
+metal-only change of release 1.5 (MC1 to MC4), each before that work was
+done. Each
 finding below was shown with a failing case. The first review's fixes went
 into the plan before the RTL was written; the second review's went into the
 specification, the reference model and the testbench, and the RTL needed
@@ -381,3 +382,62 @@ settings. The last column names the testbench run
        20 um from an island.
      - ``make spare-islands`` on the base, with a planted island moved 30 um;
        the island table in the release 1.4 run record
+   * - MC1
+     - Release 1.1's interface lets a register-3 write carry anything in
+       data bits 15:1, and the 1.1 bench writes 16'hFFFF, 16'h8001 and
+       random data there. On the 1.5 netlist each such write sets bit 1,
+       register 3 then reads 3 where 1 is expected, and the next read of
+       register 2 clears a counter that the 1.1 model keeps.
+     - high
+     - Release 1.5 states the interface change (bit 1 defined, bits 15:2
+       reserved and written as 0), and the integration and release notes
+       tell the unit controller what to write. The 1.1 runs hold bit 1 at 0
+       on register-3 writes; three of them replay the same draw with 1.1's
+       data on bit 1 against the 1.5 model.
+     - the 1.5 bench (``+register3_data=both`` in the config, issue_control
+       and second random runs, ``+test=read_clear``) on the RTL and, through
+       the sign-off command, on the routed netlist; interface, Counter
+       read-clear (1.5)
+   * - MC2
+     - The metal-only recipe removes each touched net's whole wire, clock
+       nets are routed on M4 to M7, and release 1.4's stage moved 47
+       untouched nets with 99 M5, 85 M6 and 17 M7 route statements changed.
+       A clock leaf capped at M4 keeps one horizontal layer.
+     - high
+     - A table of the base layers of every touched net comes before the
+       configuration; the clock leaf, scan enable and chain link are chosen
+       among the lowest wired; M1 to M4 and V1 to V3 are predicted and every
+       other layer is frozen; a layer the router changes against the
+       prediction is traced to its cause in the stage first.
+     - ``[frozen]`` with ``layers`` M5 to M9 and V4 to V8 in
+       ``signoff/mdp_slice-metal.toml``, and ``make metal-layers``, whose
+       mask list goes into the hand-off; the layer table in the
+       specification
+   * - MC3
+     - The clock check fails any spare flop whose clock is not on a tie-low
+       net, and the island table fails a spare whose input is off its tie or
+       whose output drives a net. Loosening either by prefix would drop the
+       new sink from skew.
+     - medium
+     - Both take the mapping table's list of used spares; a used spare is
+       checked as a design cell (clock sink, chain member, nets reported),
+       the rest as in 1.4. The floorplan check's scan part takes the same
+       list.
+     - ``make metal-check-clock`` and ``make metal-islands`` on the 1.5
+       layout, with planted faults for the used flop's clock cut and a free
+       spare's input moved off its tie; ``make metal-check-scan`` with the
+       new chain table
+   * - MC4
+     - The island table's reach measures distance from the cells nearest an
+       island, not to this change's pins. Release 1.1's change sat at x 9 to
+       15 um, y 46 to 55 um, about 26 um from cfg0 and 36 um from cfg2.
+       Mapped as 1.4 mapped the reference change, the change takes 10 to 13
+       gates, and an island has one AOI21 and one AOI22.
+     - medium
+     - Islands are chosen by the distance from each spare to the pins that
+       it connects in the 1.4 DEF (cfg1 and col01), every connection at most
+       20 um, and the size is taken from the mapped table (12 gates and the
+       flop).
+     - ``make check-metal-mapping`` (512 input values and both values of the
+       bit against the RTL cone, every distance against 20 um), with a
+       planted NOR2 in place of a NAND2

@@ -913,6 +913,61 @@ and orientations, the fill and decap cells and the taps, and every layer of
 a cell up to its own M1 shapes. It may change routed wires and vias on M1 to
 M7. The M8 and M9 grid is the chip's.
 
+Release 1.5
+-----------
+
+Release 1.5 adds counter read-clear, bit 1 of configuration register 3, to
+the spare-cell base in metal alone (specification, Metal-only change). It is
+a drop-in for release 1.4: its abstract and pin table equal release 1.1's
+line for line below the generated-by line (``make check-metal-views``), every
+cell keeps its place, orientation and size, and the port timing above stands
+as it is. The masks that change are M1 to M4 and the vias V1 to V3; the base
+layers, M5 to M9 and V4 to V8 are those of release 1.4. ``make metal-layers``
+lists them in ``mdp_slice_masks.txt`` of the hand-off, with the nets changed
+on each layer.
+
+What the chip takes again:
+
+* the M1 to M4 and V1 to V3 masks from the GDS of ``make metal-layout``;
+* the Liberty models in ``metal/views/`` (SS, TT, FF), written again from the
+  change. The check of their port arcs against the flat layout passes at
+  every corner;
+* the netlist, the SPEF and the GDS from ``make metal-handoff``;
+* the island table and the spare list in ``metal/views/``, which mark each
+  spare used or free and name the nets of the used ones, so that the next
+  change sees what is left. Islands cfg1 and col01 are in use;
+* the chain table below. The unit's patterns for chain 10 must be generated
+  again;
+* register 3 in the unit controller's configuration software. Release 1.1
+  ignores write data ``[15:1]`` of register 3, and on release 1.5 a 1 in
+  bit 1 turns read-clear on. The unit controller must write bit 1 as 0 unless
+  it wants read-clear, and bits ``[15:2]`` as 0 (interface, Counter
+  read-clear).
+
+The read-clear flop joins chain 10 at position 1, between
+``u_port_regs.cmd_data[34]`` and
+``column[0].u_column.lane[0].u_lane.byte_lane[0].product_high[10]``. Chain 10
+grows from 427 to 428 flops a slice (1,708 to 1,712 a unit), its bit at
+``e_scan_out[10]`` changes from inverted to true, and every flop behind
+position 1 moves one place down the chain and changes its polarity. The other
+fifteen chains are those of release 1.4.
+
+.. list-table:: Chain lengths, release 1.5 (chain report of the metal-only change)
+   :header-rows: 1
+
+   * - chains
+     - flops a slice
+     - flops a unit
+     - bit at ``e_scan_out`` of one slice
+   * - 0 to 2, 9, 10
+     - 428
+     - 1,712
+     - true
+   * - 3 to 8, 11 to 15
+     - 427
+     - 1,708
+     - inverted
+
 Hand-off views
 --------------
 

@@ -2,11 +2,12 @@ Interface of the MDP slice
 ==========================
 
 This note specifies what is seen at the ports of ``mdp_slice`` and in its
-configuration registers, cycle by cycle. It covers release 1.0 and release
-1.1. They differ in one place: configuration register 3, reserved in 1.0, is
-issue control in 1.1, and its bit 0 turns pairing off. Where a rule below
-names that bit, it holds for 1.1 only; a 1.0 slice behaves as a 1.1 slice with
-the bit at 0. The testbench and the reference model
+configuration registers, cycle by cycle. It covers releases 1.0, 1.1 and
+1.5. They differ in configuration register 3, reserved in 1.0, which is issue
+control in 1.1: its bit 0 turns pairing off, and in 1.5 its bit 1 makes a
+read of the stall counter clear it. Where a rule below names one of these
+bits, it holds from the release that added it; an older slice behaves as a
+newer one with the bit at 0. The testbench and the reference model
 are written from it. Everything here is in cycles of ``clk`` and counts edges
 from the rising edge at which a command is captured in the west register,
 called E0 for that command.
@@ -414,10 +415,13 @@ for each read addressed to this slice.
      - clears the counter; the data is ignored
    * - 3
      - 1.0: reserved; 1.1: issue control
-     - 1.0: none; 1.1: 1, bit 0 pairing disable
+     - 1.0: none; 1.1: 1, bit 0 pairing disable; 1.5: 2, bit 1 counter
+       read-clear
      - 0
-     - ``{15'b0, pairing disable}`` (1.0: 0)
-     - bit 0 from write data ``[0]``; data ``[15:1]`` ignored (1.0: ignored)
+     - ``{14'b0, read-clear, pairing disable}`` (1.1: ``{15'b0, pairing
+       disable}``; 1.0: 0)
+     - bits 1 and 0 from write data ``[1:0]``; data ``[15:2]`` reserved,
+       written as 0 (1.1: bit 0 only, data ``[15:1]`` ignored; 1.0: ignored)
 
 A DOT or ZERO that names a core whose context enable is 0 issues, pairs and
 returns its credit as usual but leaves the array unchanged. The enable is read
@@ -430,7 +434,30 @@ conflict while pairing is disabled, so the counter then holds its value.
 
 Issue control (1.1) is written, read and reset like the other registers: by
 broadcast or by target, taking effect at the write's issue edge, and to 0 at
-the first edge in reset. Only bit 0 is stored; bits 15:1 read 0.
+the first edge in reset. Release 1.1 stores bit 0 only, and bits 15:1 read 0.
+
+Counter read-clear (1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 stores bit 1 of register 3 as well. While it is 1, a read of
+register 2 that acts on this slice returns the count and clears the counter
+at the read's issue edge, so software can sample the counter without a
+clearing write and without losing the conflicts that fall between the two.
+
+* The read returns the count from before the clear, through the same return
+  pipeline and at the same latency as any other read.
+* A broadcast read clears the counter of every slice that it acts on.
+* A write of register 2 still clears the counter, whatever bit 1 holds.
+* A read of registers 0, 1 or 3, a read with bit 1 at 0 and a read aimed at
+  another slice leave the counter as it is.
+* No conflict is lost, because a conflict needs a DOT or ZERO at the issue
+  stage, and no CONFIG issues in the same cycle.
+
+This is an interface change. Release 1.1 ignores write data ``[15:1]`` of
+register 3, so a unit controller may have written anything there. On release
+1.5 such a write can turn read-clear on. The unit controller must write bit 1
+as 0 unless it wants read-clear, and bits ``[15:2]`` as 0, since they are
+reserved for later releases. With bit 1 at 0 the slice behaves as release 1.1.
 
 Clock-gate override bit g forces the clocks of gating group g on. The overrides
 change power only, never function. The groups are:

@@ -743,3 +743,133 @@ clock check leaves out the clock pins of spare flops that a tie-low cell
 holds, and prints how many; it fails a spare flop whose clock floats or
 hangs on any other net. The floorplan check's scan part counts spare flops
 apart from the chains, and fails a spare flop found on a chain.
+
+
+Metal-only change
+-----------------
+
+Release 1.5 adds bit 1 of configuration register 3, counter read-clear
+(interface, "Counter read-clear (1.5)"), to the spare-cell base of release
+1.4 in metal alone. Every cell keeps its place, orientation and size, fill,
+decap and taps stay, and only wires and vias of the lower metal layers
+change. The change is the variant ``mdp_slice-metal`` of the standard macro,
+with its outline, pins, abstract and limits.
+
+The RTL change is ``metal/rtl.patch`` on release 1.1's copy: a read-clear
+flop in ``mdp_config``, written with bit 0, the clear term of the stall
+counter widened to a selected read of register 2 while the bit is 1, and
+bit 1 of register 3's read value. Synthesis of the 1.5 RTL and the
+equivalence check against release 1.1 put the changed cone in three places,
+each starting at one net of the 1.4 netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - 1.4 net where it starts
+     - change
+   * - counter clear
+     - ``_08757_``, reset or a write of register 2, whose one load is the
+       inverter that drives all 16 counter bits
+     - the inverter takes ``_08757_`` or (selected, register 2, bit 1)
+   * - read value bit 1
+     - ``_21273_``, read value bit 1 of registers 0 to 2, the D input of
+       ``read_data_e2[1]``
+     - the flop takes ``_21273_`` or (register 3 and bit 1)
+   * - bit 1 itself
+     - ``eco_issue_write``, release 1.1's write strobe of register 3, with
+       write data bit 1 (``_31477_``) and the reset (``_06770_``)
+     - a new flop that loads on the strobe and clears in reset
+
+Mapping
+~~~~~~~
+
+The change takes 12 gates and the scan flop of two islands, cfg1 and col01,
+chosen by the distance from each spare to the pins that it connects in the
+1.4 DEF (cfg0 and cfg2 lie beyond 20 um of the change). Because the flop has
+only ``QN``, it stores the next value of the bit itself and an inverter gives
+the bit, so that the flop pairs with the RTL register in the equivalence
+check. An unused input keeps its tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - spares
+     - function
+   * - cfg1
+     - AOI22, NAND2 (second input on tie-high, an inverter of ``_06770_``),
+       NOR2, scan flop, inverter
+     - next state: hold or write data bit 1, cleared in reset; the bit
+   * - cfg1
+     - NAND2, inverter, AOI21, inverter
+     - register 3 decoded from ``net94`` and ``_21267_``, and read value
+       bit 1
+   * - col01
+     - NAND2, inverter, AOI21, inverter
+     - selected read of register 2 (``_08752_``, ``_08754_``) with the bit,
+       or ``_08757_``: the new counter clear
+
+``metal/mapping.csv`` lists every pin that the change connects, with the net
+that it leaves: 39 spare pins, of which 26 leave a tie and 13 outputs start
+a net, and three design pins moved onto new nets (the counter's clear inverter
+``_54720_/A``, ``read_data_e2[1]/D`` and the scan input of the next flop on
+the chain). ``metal/cone.txt`` states the change in the RTL's terms over the
+nine input nets, and ``make check-metal-mapping`` evaluates the mapped logic
+for all 512 input values and both values of the bit against it. The longest
+new connection is 12.4 um, from the col01 AOI21 to the bit, against the 20 um
+reach. The mapping takes 8 of cfg1's 15 logic cells and its flop, and 4 of
+col01's logic cells. Both islands keep their OAI22, OAI21, XOR2 and buffer
+free, and col01 its flop.
+
+The flop is clocked from ``clknet_leaf_75_clk``, the nearest leaf of the
+ungated tree wired on M1 to M3 alone, and takes the scan enable of
+``net1523``, which the next flop on the chain uses. It joins chain 10 between
+``u_port_regs.cmd_data[34]`` and ``product_high[10]`` of lane 0, byte 0,
+where it lengthens the chain by 0 um; chain 10 was one of the twelve chains a
+flop shorter than the longest, so all sixteen now hold 427 or 428 flops.
+
+Layers
+~~~~~~
+
+A metal-only change pays for each mask that it opens. The nets that the
+change touches were wired in the base on these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - base layers
+   * - 10 design nets, the clock leaf and the chain link (``_00329_``,
+       ``_06770_``, ``_08752_``, ``_08757_``, ``_21267_``, ``_31477_``,
+       ``eco_issue_write``, ``net94``, ``clknet_leaf_75_clk``) and the three
+       tie nets
+     - M1 to M3
+   * - ``_21273_``, ``eco_issue_write_n``
+     - M1 to M4
+   * - ``_08754_``
+     - M1 to M5
+   * - ``net1523`` (scan enable)
+     - M1 to M6
+
+We predicted before the first route that the change opens M1 to M4 and the
+vias V1 to V3, and that every layer above stays as the base has it. The stage
+therefore routes the touched nets globally on M2 to M4, adds branches to the
+kept wires of design nets rather than routing them again, and routes anew
+only the tie nets of the two islands, whose wires free the islands' tracks.
+The detailed router keeps the base's range of layers and holds every other
+net, so that it moves no neighbour. ``make metal-layers`` compares the base
+and the change layer by layer in the GDS and the DEF, and fails a changed
+layer outside M1 to M4 and V1 to V3, any base layer, and any cell or power
+wire that moved.
+
+Metal stage
+~~~~~~~~~~~
+
+``flow/metal.tcl`` starts from the 1.4 routed database. It places, sizes,
+buffers and legalizes nothing: it reconnects the pins of the mapping in the
+database, checking that each leaves the net that the mapping names, routes
+the touched nets incrementally, extracts and reports timing, counts cells
+added, removed, moved and resized (all zero), and writes the chain report
+again. A hold miss on a new path would be mended with a spare buffer or an
+inverter pair from the islands in reach; none was needed.
