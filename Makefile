@@ -78,19 +78,24 @@ update-views: handoff
 # CONTINUOUS INTEGRATION
 # Function on the RTL, the flow through placement, equivalence of the placed
 # netlist, the constraints on the placed design, and the floorplan targets.
-# The three grades run side by side, each in order, once the patched copies
-# that they read are in place. The standard line goes on to the spare base,
-# which starts from the routed 1.0 and 1.1 layouts that only it builds: the
-# spare stage, the island tables, the reference mapping, the own checks of
-# the base and its abstract and pin table against release 1.1.
+# The grades run side by side, each in order, once the patched copies that
+# they read are in place. The standard line goes on to the spare base, which
+# starts from the routed 1.0 and 1.1 layouts that only it builds: the spare
+# stage, the island tables, the reference mapping, the own checks of the
+# base and its abstract and pin table against release 1.1. It ends with the
+# metal-only change on the base: its mapping, stage, island tables, masks and
+# the routed netlist against the 1.5 RTL. The function of the 1.5 copy runs
+# in a line of its own.
 CI_STANDARD := signoff-function signoff-mutants eco-signoff-function eco-signoff-mutants place equiv-place signoff-early \
-  check-floorplan spare-layout spare-islands check-spare-mapping spare-own-checks check-spare-views
+  check-floorplan spare-layout spare-islands check-spare-mapping spare-own-checks check-spare-views \
+  check-metal-mapping metal-layout metal-islands metal-layers metal-synth metal-equiv
 CI_FAST := fast-signoff-function fast-signoff-mutants fast-place fast-equiv-place fast-signoff-early fast-check-floorplan
 CI_COMPACT := compact-signoff-function compact-signoff-mutants compact-place compact-equiv-place compact-signoff-early \
   compact-check-floorplan
+CI_METAL := metal-signoff-function metal-signoff-mutants
 
-ci: fast-src compact-src
-	$(MAKE) --no-print-directory -j3 ci-standard ci-fast ci-compact
+ci: fast-src compact-src metal-src
+	$(MAKE) --no-print-directory -j4 ci-standard ci-fast ci-compact ci-metal
 
 ci-standard:
 	$(MAKE) --no-print-directory -j1 $(CI_STANDARD)
@@ -100,6 +105,9 @@ ci-fast:
 
 ci-compact:
 	$(MAKE) --no-print-directory -j1 $(CI_COMPACT)
+
+ci-metal:
+	$(MAKE) --no-print-directory -j1 $(CI_METAL)
 
 equiv-place: $(LAYOUT_DIR)/3_place.v
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/3_place.v
@@ -165,7 +173,7 @@ eco-picture: $(ECO_LAYOUT_DIR)/6_final.gds flow/eco_picture.py
 	  -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd whole_png=$(word 1,$(ECO_PICTURES)) -rd close_png=$(word 2,$(ECO_PICTURES)) -r flow/eco_picture.py
 
-.PHONY: all ci ci-standard ci-fast ci-compact signoff-line-eco update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
+.PHONY: all ci ci-standard ci-fast ci-compact ci-metal signoff-line-eco update-views eco-src eco-src-hash eco-picture eco-start eco-layers eco-signoff-function eco-signoff-mutants eco-signoff-full signoff signoff-1.0 signoff-1.0-views signoff-function signoff-mutants signoff-early signoff-full project-checks equiv-place
 
 # RELEASE 1.1 CHECKS
 # The own checks and hand-off views of the ECO layout run the 1.0 rules with
