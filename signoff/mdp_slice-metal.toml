@@ -193,3 +193,23 @@ build = "python3 tests/faults/damage.py untie_free_spare build/metal/layout/6_fi
 command = "make metal-islands"
 says = "FAIL spare_cfg1_nand2_2/A is on _06770_, not a tie net of island cfg1"
 needs = ["build/metal/layout/6_final.def"]
+
+# The masks that the change opens, as the layer comparison lists them.
+[[rebuilt]]
+committed = "metal/views/mdp_slice_masks.txt"
+built = "build/metal/views/mdp_slice_masks.txt"
+
+# A shape added on M5, a frozen layer, and a fill cell moved by one site.
+[[fault]]
+name = "metal_shape_on_m5"
+build = "python3 tests/faults/damage.py extra_m5_shape build/metal/layout/6_final.gds && rm -f build/metal/views/mdp_slice_masks.txt"
+command = "make metal-layers"
+says = "M5 changes in the GDS but is not open"
+needs = ["build/metal/layout/6_final.gds", "build/metal/layout/6_final.def", "build/spare/layout/6_final.gds", "build/spare/layout/6_final.def"]
+
+[[fault]]
+name = "metal_fill_cell_moved"
+build = "python3 tests/faults/damage.py move_fill_cell build/metal/layout/6_final.def && rm -f build/metal/views/mdp_slice_masks.txt"
+command = "make metal-layers"
+says = "components moved: FILLER_0_1016"
+needs = ["build/metal/layout/6_final.gds", "build/metal/layout/6_final.def", "build/spare/layout/6_final.gds", "build/spare/layout/6_final.def"]
