@@ -536,3 +536,77 @@ report) and the clock, threshold, port, scan, Liberty arc, abutment, flat
 abutment and hand-off checks have planted faults in
 ``signoff/mdp_slice-spare.toml``; the reset X and model checks have theirs
 in the release 1.0 configuration. The figures are those of run r30.
+
+
+Metal-only change
+-----------------
+
+The change of release 1.5 runs the release 1.1 rules on its own folders, as
+the base does: each ``metal-`` check target calls its ``eco-`` twin with
+``build/metal`` in place of ``build/eco`` and with ``CHECK_USED_SPARES``
+naming the mapping table, and ``make metal-project-checks`` runs them all
+with the checks below. The used spares are read from ``metal/mapping.csv``
+and never found by their names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 22 32
+
+   * - check
+     - what it holds
+     - result
+     - seen to fail on
+   * - ``check-metal-mapping``
+     - every pin of the mapping leaves the net that the mapping names in
+       the 1.4 DEF; the mapped logic, traced back from the change's outputs
+       through spares and start cells, equals ``metal/cone.txt`` for every
+       input value and both values of the bit; every new connection is at
+       most 20 um (Manhattan, between cell middles) in the 1.4 DEF; prints
+       the 1.4 layers of every touched net
+     - 1,024 cases, 0 differ; longest connection 12.4 um
+     - the mapping with the col01 NAND2 made a NOR2
+   * - ``check-clock``
+     - as for the base, and a spare flop that the mapping uses is a sink of
+       the tree, counted in insertion and skew, and fails if its clock
+       floats or sits on a tie net
+     - 6,853 sinks with the used flop, 39 spare clock pins held low
+     - the change with ``spare_cfg1_sdff_0/CLK`` cut off its leaf net
+   * - ``metal-islands``
+     - as ``spare-islands``, and each pin of a used spare is on its mapped
+       net while its other inputs stay on the tie; the spare list and the
+       island table mark each spare used or free and by which nets
+     - 13 of 720 spares used, in cfg1 (9) and col01 (4)
+     - the change with ``spare_cfg1_nand2_2/A``, a free spare, moved onto
+       a design net
+   * - ``metal-layers``
+     - the 1.4 and 1.5 layouts compared layer by layer: the XOR of each GDS
+       layer, the route statements of each net by layer and via, every
+       component, pin and power wire; fails a changed layer outside M1 to M4
+       and V1 to V3, any base layer, and any moved or changed cell
+     - masks M1 to M4 and V1 to V3 from the DEF (the M1 XOR is empty in the
+       GDS), 29 nets
+     - the change's GDS with a shape added on M5, and its DEF with a fill
+       cell moved by one site
+   * - ``check-metal-views``
+     - the change's abstract and pin table equal release 1.1's committed
+       ones line for line below the generated-by line
+     - equal
+     - a LEF with one east pin moved
+   * - ``metal-equiv``
+     - the routed netlist equals the 1.5 RTL (run without the synthesis
+       stages as hints, with which the search did not settle)
+     - EQUIVALENT
+     - (the sign-off command's own equivalence checks are the second
+       opinion)
+
+The floorplan check's scan part takes the same list, so that a used spare
+flop on a chain counts as a chain member and a free one fails; it reads
+placement DEFs only, and the change has no placement of its own, so it runs
+on 1.0's placement in the base's checks and not on the change. The scan
+shift test runs through all sixteen chains with the chain table of the
+change's report, where chain 10 holds the used flop. The other own checks
+(thresholds, port structure, Liberty arcs, abutment by models and flat,
+views as the chip reads them, the reset X check and the model test) run
+unchanged. Planted faults for all of these stand in
+``signoff/mdp_slice-metal.toml``, with the four wrong variants of the new
+logic for the bench.

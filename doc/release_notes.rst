@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds counter read-clear, bit 1 of configuration register 3, to
+the spare-cell base of release 1.4 in metal alone, signed off as the variant
+``mdp_slice-metal``. While the bit is 1, a read of register 2 returns the
+stall count and clears the counter in the same issue cycle, so software can
+sample it without losing the conflicts between a read and a clearing write.
+Every cell keeps its place, orientation and size, fill, decap and taps stay,
+and the abstract and pin table equal release 1.1's line for line. rtl/, tb/,
+model/, eco/, fast/, compact/, spare/, constraints/ and every released view
+and configuration keep their text, so the 1.0, ECO, fast, compact and spare
+DEFs rebuild byte for byte.
+
+This is an interface change. Release 1.1 ignores register-3 write data
+``[15:1]``, and on release 1.5 a 1 in bit 1 turns read-clear on. The unit
+controller must write bit 1 as 0 unless it wants read-clear, and bits
+``[15:2]`` as 0, which are reserved. With bit 1 at 0 the slice behaves as
+release 1.1.
+
+- The change is mapped onto 12 gates and the scan flop of islands cfg1 and
+  col01, chosen by the distance to the pins that each spare connects (the
+  longest new connection is 12.4 um), and starts at three nets of the 1.4
+  netlist: the counter's clear, read value bit 1 and release 1.1's write
+  strobe of register 3. ``make check-metal-mapping`` evaluates the mapping
+  against the RTL cone for all 1,024 cases.
+- The metal stage (``flow/metal.tcl``) places, sizes and legalizes nothing.
+  It reconnects 42 pins in the database and routes the 29 nets whose pins
+  changed on M1 to M4, adding branches to the kept wires of design nets and
+  holding every other net, so no neighbour moved. The masks that change are
+  M2 to M4 and V1 to V3, with M1 named by the DEF's via statements though
+  its GDS XOR is empty. The base layers and M5 to M9 are frozen.
+- The read-clear flop joins chain 10, which grows to 428 flops and now
+  delivers its bit true. The unit's patterns for chain 10 must be generated
+  again.
+- The clock check counts the used spare flop as a sink, the island table
+  marks each spare used or free and by which net, and the floorplan check's
+  scan part takes the same list. Nothing is found by name prefix.
+- ``metal/views/`` holds the abstract, the Liberty models, the pin table,
+  the island table and spare list of the change, and the mask list.
+- ``make signoff`` now runs five lines side by side once the shared layouts
+  are built, one for each macro, and ``make signoff-metal`` runs the change
+  alone. The standard line of ``make ci`` goes on to the change's mapping,
+  stage, island tables, masks and equivalence, and the 1.5 copy's function
+  runs in a line of its own.
+
 Release 1.4
 -----------
 
