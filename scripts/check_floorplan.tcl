@@ -1,6 +1,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 source $root/spare/settings.tcl
+source $root/scripts/used_spares.tcl
 
 # TOLERANCES
 # Repair buffers come on top of the sized cells after the floorplan.
@@ -247,34 +248,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # and a spare flop that it connects is a scan flop like any other.
 set used_spares [dict create]
 if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
-  set mapping $::env(USED_SPARES)
-  if {[catch {open $mapping} handle]} {
-    puts "FAIL cannot read $mapping"
-    exit 1
-  }
-  set lines [split [string trimright [read $handle] \n] \n]
-  close $handle
-  if {[lindex $lines 0] ne "island,instance,cell,pin,net,was"} {
-    puts "FAIL $mapping does not start with the mapping header"
-    exit 1
-  }
-  foreach line [lrange $lines 1 end] {
-    set fields [split $line ,]
-    if {[llength $fields] != 6} {
-      puts "FAIL cannot read the mapping line: $line"
-      exit 1
-    }
-    lassign $fields island instance
-    if {$island eq "-"} continue
+  set used_spares [read_used_spares $::env(USED_SPARES)]
+  foreach instance [dict keys $used_spares] {
     if {[$block findInst $instance] eq "NULL"} {
       puts "FAIL used spare $instance of the mapping is not in the design"
       exit 1
     }
-    dict set used_spares $instance $island
-  }
-  if {[dict size $used_spares] == 0} {
-    puts "FAIL $mapping names no spare"
-    exit 1
   }
 }
 
