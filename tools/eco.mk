@@ -7,7 +7,7 @@ ECO_STAMP_DIR := $(ECO_LAYOUT_DIR)/stamps
 ECO_START := $(LAYOUT_DIR)/6_final.odb
 ECO_START_CHAINS := $(LAYOUT_DIR)/reports/3_scan_chains.txt
 
-ECO_CHANGE_INPUTS = $(ECO_START) $(ECO_START_CHAINS) $(LAYOUT_COMMON) flow/eco_change.tcl
+ECO_CHANGE_INPUTS = $(ECO_START) $(ECO_START_CHAINS) $(LAYOUT_COMMON) flow/eco_change.tcl flow/scan_chains.tcl
 ECO_FINAL_INPUTS = $(ECO_LAYOUT_DIR)/5_eco.odb $(LAYOUT_COMMON) flow/final.tcl
 ECO_GDS_INPUTS = $(ECO_LAYOUT_DIR)/6_final.def flow/gds.py
 
