@@ -47,6 +47,50 @@ release 1.1.
   stage, island tables, masks and equivalence, and the 1.5 copy's function
   runs in a line of its own.
 
+Run r32, the sign-off command with ``--record`` on the change (DEF sha256
+6ffe5cad...), ended SIGNOFF PASS with 31 checks and faults 18 of 18, and
+every own check passed. The change is pictured with its used spares and new
+nets in ``doc/images/mdp_slice_metal.png`` (``make metal-picture``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, run r32
+     - release 1.4
+   * - setup at SS, hold at FF, ``func``
+     - +31.55 ps, +11.76 ps
+     - +31.55 ps, +11.68 ps
+   * - worst setup and hold through the new logic, router's timer
+     - +101.2 ps (into the counter), +16.8 ps (the chain link)
+     -
+   * - cells added, removed, moved, resized; nets routed again
+     - 0, 0, 0, 0; 29
+     -
+   * - masks that change
+     - M1 to M4 and V1 to V3 (the M1 XOR of the GDS is empty)
+     -
+   * - power at TT, leakage at TT
+     - 87.55 mW, 1.063 mW
+     - 87.55 mW, 1.063 mW
+   * - clock insertion, skew at SS, with the new sink
+     - 149.4 to 211.2 ps, 61.8 ps
+     - 149.4 to 211.2 ps, 61.8 ps
+
+Known limits of release 1.5:
+
+- The mask list names M1 from the DEF's V1 statements on it, though the M1
+  XOR of the GDS is empty; the via enclosures fall within the cells' pins.
+- The bench's check that no conflict falls at a CONFIG issue reads the
+  model's own record of issue, so it catches a broken model or issue record
+  and not a conflict inside the netlist that no port shows.
+- The floorplan check reads placement DEFs only, and the change has no
+  placement of its own, so it does not run on the change.
+- The equivalence check of the routed netlist runs without the synthesis
+  stages as hints, with which it did not settle.
+- Islands cfg1 and col01 are in use. cfg1 keeps a NAND2, two NOR2, the
+  OAI22, OAI21, XOR2 and buffer; col01 keeps its flop and eleven gates.
+
 Release 1.4
 -----------
 

@@ -330,3 +330,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,706
      - ``r31_release_1_4.rst``
+   * - r32
+     - 87e99bb
+     - metal-only change of release 1.5: mapping onto 13 spares (1,024 cases), metal stage on the spare base (0 cells added, moved or resized, 29 nets, masks M1 to M4 and V1 to V3, five route trials), sign-off with ``--record`` (SIGNOFF PASS, 31 checks, faults 18 of 18), every own check, DRC draws of the change's windows clean, CI passed in 1,193 s
+     - +31.6 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     - 5,706
+     - ``r32_metal_change.rst``

@@ -27,6 +27,20 @@ mdp_slice-eco,setup_slack_ns,0.031549
 mdp_slice-eco,synth_cells,30302
 mdp_slice-eco,timed_endpoints,29830
 mdp_slice-eco,wire_length_um,280517
+mdp_slice-metal,bench_cycles,4353
+mdp_slice-metal,bench_groups_per_kcycle,1000
+mdp_slice-metal,cell_area_um2,5706.36
+mdp_slice-metal,core_area_um2,13178.9
+mdp_slice-metal,die_area_um2,13478.7
+mdp_slice-metal,excepted_endpoints,0
+mdp_slice-metal,exceptions,2
+mdp_slice-metal,hold_slack_ns,0.011764
+mdp_slice-metal,period_ns,0.941
+mdp_slice-metal,power_mw,87.5534
+mdp_slice-metal,setup_slack_ns,0.03155
+mdp_slice-metal,synth_cells,30324
+mdp_slice-metal,timed_endpoints,29834
+mdp_slice-metal,wire_length_um,281203
 mdp_slice-spare,bench_cycles,4353
 mdp_slice-spare,bench_groups_per_kcycle,1000
 mdp_slice-spare,cell_area_um2,5706.36
