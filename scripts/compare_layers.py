@@ -627,7 +627,9 @@ def main():
             definitions = defs.result()
             results = [layer.result() for layer in layers]
         finally:
-            pool.shutdown(wait=False, cancel_futures=True)
+            # Waiting for the workers here keeps the pool's own exit hook
+            # from writing to a pipe that is already closed.
+            pool.shutdown(wait=True, cancel_futures=True)
         compare_time = time.time() - compare_began
     except Exception as error:
         if not isinstance(error, Unreadable):
