@@ -840,9 +840,9 @@ change touches were wired in the base on these layers:
 
    * - nets
      - base layers
-   * - 10 design nets, the clock leaf and the chain link (``_00329_``,
-       ``_06770_``, ``_08752_``, ``_08757_``, ``_21267_``, ``_31477_``,
-       ``eco_issue_write``, ``net94``, ``clknet_leaf_75_clk``) and the three
+   * - seven design nets (``_06770_``, ``_08752_``, ``_08757_``,
+       ``_21267_``, ``_31477_``, ``eco_issue_write``, ``net94``), the clock
+       leaf ``clknet_leaf_75_clk``, the chain link ``_00329_`` and the three
        tie nets
      - M1 to M3
    * - ``_21273_``, ``eco_issue_write_n``
