@@ -758,9 +758,11 @@ with its outline, pins, abstract and limits.
 The RTL change is ``metal/rtl.patch`` on release 1.1's copy: a read-clear
 flop in ``mdp_config``, written with bit 0, the clear term of the stall
 counter widened to a selected read of register 2 while the bit is 1, and
-bit 1 of register 3's read value. Synthesis of the 1.5 RTL and the
-equivalence check against release 1.1 put the changed cone in three places,
-each starting at one net of the 1.4 netlist:
+bit 1 of register 3's read value. The equivalence check of the 1.4 netlist
+against the synthesized 1.5 RTL finds one register without a partner (the
+bit) and 17 compare points that rest on it: the next states of the 16
+counter bits and of ``read_data_e2[1]``. Traced back in the 1.4 netlist,
+these start at three nets:
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,12 @@ CI run).
 Cone and mapping
 ----------------
 
-Synthesis of the 1.5 RTL (30,324 cells) against the 1.4 netlist placed the
-change at three nets: ``_08757_`` (reset or a write of register 2, whose
+Synthesis of the 1.5 RTL gave 30,324 cells. The equivalence check of the
+1.4 netlist (65bd46ff...'s) against the 1.5 RTL, run without hints, ended
+NOT-EQUIVALENT in 183 s with a difference at ``n_ext_data[1]``, one golden
+register without a partner (the new bit), and 17 points resting on it, the
+next states of the 16 counter bits and of ``read_data_e2[1]``. Tracing those
+back in the 1.4 netlist placed the change at three nets: ``_08757_`` (reset or a write of register 2, whose
 one load, the inverter ``_54720_``, drives the clear of all 16 counter
 bits), ``_21273_`` (read value bit 1 into ``read_data_e2[1]``) and release
 1.1's write strobe ``eco_issue_write``. The mapping takes 12 gates and the
