@@ -49,7 +49,12 @@ release 1.1.
 
 Run r32, the sign-off command with ``--record`` on the change (DEF sha256
 6ffe5cad...), ended SIGNOFF PASS with 31 checks and faults 18 of 18, and
-every own check passed. The change is pictured with its used spares and new
+every own check passed. Release 1.5 is commit 4d253cc. Run r33, ``make
+signoff`` from a clean checkout of it, exited 0 in 87 minutes: SIGNOFF PASS
+of the ECO, the fast grade, the compact derivative, the spare base and the
+metal-only change at the release bars (32 checks each), the five released
+DEFs and the change's (6ffe5cad...) byte for byte, and every own check of
+the five passing. The change is pictured with its used spares and new
 nets in ``doc/images/mdp_slice_metal.png`` (``make metal-picture``).
 
 .. list-table::

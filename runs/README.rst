@@ -340,3 +340,13 @@ standard-cell area in um2 (SRAMs, taps and fill excluded).
      - 0
      - 5,706
      - ``r32_metal_change.rst``
+   * - r33
+     - 4d253cc
+     - release 1.5: ``make signoff`` from a clean checkout in five lines side by side (87 min); the 1.0 start hash, the ECO, fast, compact, spare and metal DEFs as in r31 and r32; SIGNOFF PASS of all five configurations (32 checks each, records held, metal faults 18 of 18), every own check of the five
+     - +31.6 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     - 5,706
+     - ``r33_release_1_5.rst``

@@ -57,10 +57,13 @@ and the ECO's counts are in the [release notes](doc/release_notes.rst).
 Closed:
 
 - Releases 1.0 (commit 3cc5957, run r17), 1.1 (bbf34ed, r19 and r20),
-  1.2 (7ce06be, r24 and r25), 1.3 (a48f1d9, r27 and r28) and 1.4 (6a6aea7,
-  r30 and r31), each signed off by `make signoff` from a clean checkout,
-  with its views committed and held to their rebuild.
-- Release 1.5 (r32): SIGNOFF PASS of `mdp_slice-metal` with the base
+  1.2 (7ce06be, r24 and r25), 1.3 (a48f1d9, r27 and r28), 1.4 (6a6aea7,
+  r30 and r31) and 1.5 (4d253cc, r32 and r33), each signed off by `make
+  signoff` from a clean checkout, with its views committed and held to
+  their rebuild. r33 gave SIGNOFF PASS of all five configurations at the
+  release bars in 87 minutes, every own check passing and the six DEFs as
+  built before.
+- Release 1.5: SIGNOFF PASS of `mdp_slice-metal` with the base
   layers and M5 to M9 frozen against 1.4, no cell added, moved or resized,
   29 nets routed again, every own check on the change, the mapping checked
   against the RTL cone (1,024 cases) and the routed netlist proved equal to
