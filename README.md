@@ -60,9 +60,8 @@ Closed:
   1.2 (7ce06be, r24 and r25), 1.3 (a48f1d9, r27 and r28), 1.4 (6a6aea7,
   r30 and r31) and 1.5 (4d253cc, r32 and r33), each signed off by `make
   signoff` from a clean checkout, with its views committed and held to
-  their rebuild. r33 gave SIGNOFF PASS of all five configurations at the
-  release bars in 87 minutes, every own check passing and the six DEFs as
-  built before.
+  their rebuild. r33 passed all five configurations and their own checks
+  in 87 minutes, with the six DEFs as built before.
 - Release 1.5: SIGNOFF PASS of `mdp_slice-metal` with the base
   layers and M5 to M9 frozen against 1.4, no cell added, moved or resized,
   29 nets routed again, every own check on the change, the mapping checked
@@ -105,10 +104,9 @@ Open, and weaknesses with little margin:
 - The sign-off command's RTL check leaves 241 dot-product registers (ECO,
   compact, spare base, 1.5) and 1,331 compare points (fast) to random runs;
   the flow's equivalence checks prove those netlists equal to the RTL.
-- Two mutants survive (one bank's operand clock gate forced open), and they
-  change power only. The ECO's frozen check lists no fill prefix, global
-  route leaves 2 gcell edges over an SRAM one track over (detailed routing
-  is clean, r16), and the lane count is not a parameter.
+- Two mutants survive (an operand clock gate forced open; power only).
+  Global route leaves 2 gcell edges over an SRAM one track over (r16), and
+  the lane count is not a parameter.
 
 ## Build and test
 
