@@ -99,3 +99,12 @@ Own checks
 The layer comparison printed a closed-pipe traceback from its process pool
 after its PASS line, with exit 0; it now waits for its workers (1f51d9f),
 and its report is the same.
+
+CI
+--
+
+``make ci`` (``.ci/run`` from a clean clone of 690a6fc with ``env -i`` and
+an empty HOME) passed in 1,151 s with four lines, the standard line ending
+with the change's mapping, stage, island tables, masks and equivalence
+(EQUIVALENT in 104 s, its metal DEF as above). The commits after 4d253cc
+that it covers change the layer comparison's exit (1f51d9f) and documents.

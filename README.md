@@ -99,8 +99,8 @@ Open, and weaknesses with little margin:
   under a case analysis; sign-off times with OpenROAD
   ([tools/README.rst](tools/README.rst), Known differences).
 - Compact VDD drop is 1.83% (61% of the budget), at the westmost SRAM.
-  Hold at FF is +11.6 ps (fast), +12.5 ps (compact) and +11.8 ps (spare
-  base and 1.5) against the +10 ps aim.
+  Hold at FF is +11.6 ps (fast), +12.5 ps (compact), +11.7 ps (spare
+  base) and +11.8 ps (1.5) against the +10 ps aim.
 - The sign-off command's RTL check leaves 241 dot-product registers (ECO,
   compact, spare base, 1.5) and 1,331 compare points (fast) to random runs;
   the flow's equivalence checks prove those netlists equal to the RTL.
@@ -122,7 +122,7 @@ holds placement to the floorplan targets. The standard line then builds the
 1.0 and 1.1 layouts, the spare base and the 1.5 change, with the island
 tables, mappings, own checks of the base, the masks and the 1.5 netlist's
 equivalence; a fourth line runs the 1.5 copy's function and mutants. It
-took 1,193 s from a clean clone of 87e99bb, beside a sign-off run (r32).
+took 1,151 s from a clean clone of 690a6fc (r33).
 
 | target | what it does |
 |---|---|
