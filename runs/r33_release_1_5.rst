@@ -72,6 +72,24 @@ Sign-off
      - 18 of 18, 8 of 8, 9 of 9, 18 of 18, 16 of 16
      - +31.6 ps, +11.8 ps
 
+The change's report (``build/signoff/mdp_slice-metal/report.json``), its
+checks and the frozen and goal items:
+
+::
+
+  PASS lock 2, design 14, bench 15, coverage 3, mutants 2, gatesim 24, size 2,
+       equiv 6, rtl 7, structure 6, crossings 2, frozen 18, placement 4,
+       macros 7, grid 7, routing 6, power 3, ir 2, drc 3, lvs 7, corners 11,
+       parasitics 3, slack 36, clocks 10, electrical 13, sdc 20,
+       constrained 19, exceptions 3, rebuilt 8, goals 9, faults 18, record 16
+  N/A  antenna, levels
+  frozen: ports, pins, pin_order, outline, placement, base_layers,
+          clock_tree: 0 changes; layer/M5 to layer/M9, layer/V4 to
+          layer/V8: 0 changes; listed: 0 except names that match no change
+  goals:  cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0
+          (at most 0); nets_rerouted 29 (29 to 58); bench groups 1000
+  SIGNOFF PASS mdp_slice-metal: 32 passed; not applicable: antenna, levels
+
 Each ran with ``--release``, antenna and levels not applicable. The
 change's record held r32's figures, its frozen check found no change but
 the used flop that its exception names, on every kept item and on the
