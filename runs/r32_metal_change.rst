@@ -250,8 +250,19 @@ DRC draws
 The deck draws 36 of the 17 x 9 windows a run, and a seed draws the same
 windows on 1.5 as on 1.4. The change lies in windows (0, 5), (1, 5), (0, 6)
 and (1, 6); seeds 11, 12 and 13, which drew them on the base, drew them on
-1.5 and passed with no violation. With the default draw these four runs
-cover 95 of the 153 windows.
+1.5 and passed with no violation. Seeds 2 to 4, 14 to 17, 26, 27, 30 and
+31 followed, in the main build folder beside and after the release run r33,
+and every draw passed with no violation. The 15 distinct draws (with the
+default seed's) cover 134 of the 153 windows. These 19 were in no draw:
+
+::
+
+  (0, 3) (3, 0) (3, 1) (4, 3) (7, 0) (7, 1) (8, 6) (8, 7) (9, 0) (9, 1)
+  (10, 3) (11, 5) (12, 0) (13, 0) (13, 1) (15, 4) (16, 1) (16, 3) (16, 4)
+
+None of them holds a used spare or a wire of the 29 nets, which all lie
+within x 3 to 19 um and y 46 to 60 um. Seeds 5, 18, 28 and 32 were stopped
+unfinished to close the session; they judged nothing.
 
 CI
 --

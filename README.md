@@ -85,8 +85,9 @@ Open, and weaknesses with little margin:
   the kit has no LVS deck.
 - DRC samples 36 windows a run. Clean draws covered 120 of the ECO's 153
   windows (r22), 124 of the fast grade's (r25), 125 of the compact die's
-  128 (r28) and 144 of the spare base's 153 (r31, none of the nine left
-  holding a spare); on 1.5, see r32.
+  128 (r28), 144 of the spare base's 153 (r31, none of the nine left
+  holding a spare) and 134 of 1.5's, every window of the change among them
+  (r32).
 - 1.5: the mask list names M1 from the DEF's via statements, though the M1
   XOR of the GDS is empty. The floorplan check reads placement DEFs only,
   so it does not run on the change. The chain 10 patterns must be
