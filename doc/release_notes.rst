@@ -95,6 +95,8 @@ Known limits of release 1.5:
   stages as hints, with which it did not settle.
 - Islands cfg1 and col01 are in use. cfg1 keeps a NAND2, two NOR2, the
   OAI22, OAI21, XOR2 and buffer; col01 keeps its flop and eleven gates.
+- The DRC deck draws 36 of the 153 windows a run. 15 clean draws covered
+  134, the four windows of the change among them; 19 were in no draw (r32).
 
 Release 1.4
 -----------
