@@ -505,6 +505,16 @@ def report_gds(report, results, layer_map, open_masks, failures):
     return set(changed)
 
 
+# A pin or via drawn anew changes the masks of all its layers.
+def report_shapes(report, kind, verb, changed, masks, open_masks, failures):
+    for name, layers in changed.items():
+        report.say(f"  {kind} {name} {verb} on {' '.join(layers)}")
+        masks.update(layers)
+        for layer in layers:
+            if layer not in open_masks:
+                failures.append((f"{kind} {name} {verb} on {layer}, which is not open", ""))
+
+
 def report_def(report, result, open_masks, failures):
     masks = set()
     if result["design"][0] != result["design"][1] or result["units"][0] != result["units"][1]:
@@ -544,22 +554,12 @@ def report_def(report, result, open_masks, failures):
 
     pins = result["pins"]
     report.say(f"DEF PINS: {pins['start']} start, {pins['final']} final, {len(pins['changed'])} differ")
-    for name, layers in pins["changed"].items():
-        report.say(f"  pin {name} on {' '.join(layers)}")
-        masks.update(layers)
-        for layer in layers:
-            if layer not in open_masks:
-                failures.append((f"pin {name} changes on {layer}, which is not open", ""))
+    report_shapes(report, "pin", "changes", pins["changed"], masks, open_masks, failures)
 
     vias = result["vias"]
     report.say(f"DEF VIAS: {len(vias['added'])} added, {len(vias['removed'])} removed, "
                f"{len(vias['redefined'])} redefined")
-    for name, layers in vias["redefined"].items():
-        report.say(f"  via {name} redefined on {' '.join(layers)}")
-        masks.update(layers)
-        for layer in layers:
-            if layer not in open_masks:
-                failures.append((f"via {name} is redefined on {layer}, which is not open", ""))
+    report_shapes(report, "via", "is redefined", vias["redefined"], masks, open_masks, failures)
 
     special = result["special"]
     report.say(f"DEF SPECIALNETS: {special['start']} start, {special['final']} final, {len(special['changed'])} differ")
