@@ -126,3 +126,7 @@ an empty HOME) passed in 1,151 s with four lines, the standard line ending
 with the change's mapping, stage, island tables, masks and equivalence
 (EQUIVALENT in 104 s, its metal DEF as above). The commits after 4d253cc
 that it covers change the layer comparison's exit (1f51d9f) and documents.
+
+After the last script change (852dfca, the layer comparison's pin and via
+report in one procedure), ``make ci`` from a clean clone of 852dfca passed
+again in 1,246 s, with the mask list as before.

@@ -123,7 +123,7 @@ holds placement to the floorplan targets. The standard line then builds the
 1.0 and 1.1 layouts, the spare base and the 1.5 change, with the island
 tables, mappings, own checks of the base, the masks and the 1.5 netlist's
 equivalence; a fourth line runs the 1.5 copy's function and mutants. It
-took 1,151 s from a clean clone of 690a6fc (r33).
+took 1,246 s from a clean clone of 852dfca (r33).
 
 | target | what it does |
 |---|---|
